@@ -13,19 +13,23 @@ its field. Field positions are also defined in ``rtl/lisp_pkg.sv``.
 Clocks, resets and transfers
 ----------------------------
 
-Every port except the APB3 group is synchronous to ``clk`` (1.1 GHz, 0.909 ns).
-The APB3 group is synchronous to ``apb_clk`` (100 MHz), which is asynchronous to
-``clk``. A transfer on a valid/ready port takes place at a rising edge of
+The descriptor, header, update, punt and pass-through ports are synchronous to
+``clk`` (1.1 GHz, 0.909 ns). The APB3 group is synchronous to ``apb_clk``
+(100 MHz), which is asynchronous to ``clk``. The resets are asynchronous,
+``scan_en`` and ``test_mode`` are static in functional operation, and each scan
+chain is clocked by the clock of its own domain. A transfer on a valid/ready port takes place at a rising edge of
 ``clk`` at which both ``valid`` and ``ready`` are high. A source must hold
 ``valid`` and its data until the transfer. A sink may raise or drop ``ready``
 at any time.
 
 ``rst_n`` resets the core domain and ``apb_rst_n`` the APB domain. Both are
 active low and may be asserted and released at any time, independently of each
-other and of the clocks. Each is synchronised into its own domain, so a reset
-takes effect within three cycles of its domain's clock and ends two to three
-cycles after the pin is released. ``rst_n`` must be held low for at least two
-``apb_clk`` cycles.
+other and of the clocks. Each is synchronised into its own domain and then
+distributed through a registered reset tree, so a reset takes effect within
+eight cycles of its domain's clock and ends at most eight cycles after the pin
+is released. ``rst_n`` must be held low for at least two ``apb_clk`` cycles.
+With ``test_mode`` high the synchronisers and the tree's registers are bypassed,
+so that test controls the resets from the pins.
 
 Top-level ports
 ---------------

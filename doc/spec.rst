@@ -1,0 +1,802 @@
+Specification
+=============
+
+Triller-LISP is the LISP encapsulation engine with map-cache of the fabric
+switch. Each of its eight pipes takes one packet descriptor per cycle, finds
+the longest-prefix map-cache entry for the descriptor's instance ID and inner
+destination address, picks a locator by flow hash and returns the outer IPv4,
+UDP and LISP headers to the packet editor. A miss or a negative entry is also
+sent to the CPU as a punt record. The block is built on ASAP7 for a 1.1 GHz
+core clock.
+
+Ports, record formats, the lookup algorithm, the APB registers and the reset
+and ordering rules are specified in the Interface document.
+
+Levels
+------
+
+The block has two levels. The partition ``lisp_pipe`` carries one pipe with its
+own copy of the tables and is hardened once. The top ``lisp_engine`` places
+eight copies of it, pipe 0 at the north and pipe 7 at the south, and adds the
+shared logic: the update broadcast, the punt FIFOs with their policers and
+arbiter, the APB registers, the clock-domain crossings, the reset synchronisers
+and the pass-through bus.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - level
+     - copies
+     - contents
+   * - ``lisp_pipe``
+     - 8
+     - lookup pipeline, 11 SRAMs, update FIFO and write control, nonce
+       generator, punt record, event pulses
+   * - ``lisp_engine``
+     - 1
+     - update input register and credits, punt path to the CPU port, APB3
+       registers, configuration and status crossings, reset synchronisers,
+       pass-through stages, port buffers
+
+A descriptor enters a pipe on the west edge and its header record leaves on
+the east edge of the same partition, so the main data flow runs west to east
+inside each partition and never crosses the top. Update words, punt records,
+configuration, status, the core reset and the clock travel north and south on
+the top's trunk, beside the pass-through bus.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 18 50
+
+   * - clock
+     - ``func``
+     - ``shift``
+     - domain
+   * - ``clk``
+     - 0.909 ns
+     - 10 ns
+     - every partition and most of the top
+   * - ``apb_clk``
+     - 10 ns
+     - 10 ns
+     - APB3 registers in the top, asynchronous to ``clk``
+
+Two modes are timed. In ``func`` the block does its normal work. In ``shift``
+both ``scan_en`` and ``test_mode`` are held high by case analysis and every scan
+chain shifts at 10 ns. Every clock carries an uncertainty of 27 ps for setup
+and 8 ps for hold in both modes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 60
+
+   * - corner
+     - kit conditions
+     - checks
+   * - SS
+     - 0.63 V, 100 C
+     - setup and hold
+   * - TT
+     - 0.70 V, 25 C
+     - power and static IR drop
+   * - FF
+     - 0.77 V, 0 C
+     - hold
+
+On-chip variation is modelled by a 5% derate, early and late, on cells and
+nets. The SRAM macros have typical views only, so they take a 10% derate
+instead, and every figure that rests on them is an estimate.
+
+Resets
+------
+
+``rst_n`` clears the core domain and ``apb_rst_n`` the APB domain. Each pin
+passes a two-flop synchroniser of its own domain in the north top region and is
+used synchronously from there. ASAP7 scan flops have no asynchronous clear, so
+every flop is reset synchronously. Only control state is reset (valid bits, pointers, counters, state
+machines, the trie staging valid bit). Datapath registers, the held-data
+registers of both crossings and the pass-through flops have no reset.
+
+The synchronised core reset runs down the trunk to the ``rst_n`` pin of every
+partition, and each partition registers it once before its own fan-out. The
+tree has the same depth to every pipe, so all eight pipes enter and leave reset
+on the same cycle. With ``test_mode`` high each synchroniser and the
+partition's reset register are bypassed, so test controls the resets directly
+from the pins. The core reset is also synchronised into ``apb_clk`` for the
+access rules in Interface, Reset behaviour.
+
+Pipe microarchitecture
+----------------------
+
+The lookup pipeline advances as one. It never stalls for a punt and never
+reorders. The stages and their cycle counts are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 68
+
+   * - cycles
+     - unit
+     - work
+   * - 1
+     - ``pipe_in``
+     - input register and skid
+   * - 1
+     - ``iid_table``
+     - 16-entry instance table, 4-bit network index, root address
+   * - 2 per level
+     - ``trie_level``
+     - cycle 1 reads the 256-bit row and multiplexes the 16-bit slot straight
+       into a slot register, cycle 2 decodes the slot and drives the next
+       level's SRAM address
+   * - 2
+     - ``map_cache``
+     - row read, 64-bit entry select
+   * - 2
+     - ``loc_select``
+     - locator-set read, choice by comparing six hash bits with the eight
+       bounds
+   * - 2
+     - ``rloc_table``
+     - RLOC row read
+   * - 2
+     - ``hdr_build``
+     - outer IPv4 with checksum, UDP with hashed source port, LISP with nonce
+       and status bits
+   * - 1
+     - ``pipe_out``
+     - output register and two-entry skid
+
+With ``TRIE_LEVELS`` = 8 the trie takes 16 cycles and the pipe 27, which is the
+latency in Interface, Latency and rate. Nine levels would take 29 cycles, which
+is the bound of the specification, so eight and nine both fit and 6 to 9 levels
+can be built with the strides refit to the 36-bit key. Each level adds one
+64x256 SRAM and about 4% of the pipe's cells. Only eight levels give the 88
+macros of the floorplan.
+
+``flow_hash`` computes the CRC-32 of the 104-bit five-tuple in two registered
+stages beside the trie, since the hash is first needed at the locator choice.
+The descriptor fields that the header needs (instance ID, length, tag, hash
+bits and destination address) travel with the lookup in the side pipeline
+``carry``. ``punt_gen`` forms the punt record, and ``nonce_gen`` steps once
+for each encapsulated record. A lookup that ends at a leaf or an empty slot
+passes its result through the later trie levels without reading their SRAMs.
+
+Stalls and clock gating
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The stages are clocked through clock gates (the ``clock_gate`` wrapper around
+an LVT ICG of drive x1 or more, test enable on ``scan_en``). One stall signal
+closes all of them. It is a register, set from the fill level of the header skid in
+``pipe_out``, so the pipeline stops one cycle after the skid starts to fill and
+the second skid entry takes the record that arrives in that cycle. The stall
+register is replicated by region to limit its fan-out.
+
+Each SRAM is clocked through the clock gate of the stage that captures its
+read data. A stall therefore stops the SRAM together with the registers around
+it, and the read data on ``rd_out`` holds until the pipeline moves again. An
+SRAM clocked freely would sample the next lookup's address during the stall
+and hand its row to the stalled lookup.
+
+Every signal that leaves the pipe without a ready (``punt_valid``,
+``upd_credit`` and the ``stat_*`` pulses) is qualified by its stage advancing,
+so it is sent exactly once however long a stall lasts.
+
+Table writes
+~~~~~~~~~~~~
+
+``upd_ctrl`` holds arriving update words in a four-entry FIFO. A word that
+writes a table takes one lookup slot: ``desc_ready`` is low for that cycle and a
+write marker enters the pipeline in place of a lookup. When the marker reaches
+the stage that reads its table, that stage writes the row instead of reading.
+Lookups ahead of the marker therefore see the old contents and lookups behind
+it the new. The write data is driven on one bus from ``upd_ctrl`` to the write
+port of every SRAM and to the instance table, and stays there until the marker
+has passed its table, so only one marker is in flight at a time.
+
+A trie row is written from two words through a 128-bit staging register with a
+valid bit, level and row (Interface, Update words). Each word that leaves the
+FIFO returns one credit pulse to the top.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 18 10 16 36
+
+   * - kit macro
+     - size (µm)
+     - per pipe
+     - wrapper
+     - content
+   * - ``fakeram7_64x256``
+     - 33.25 x 46.80
+     - 8
+     - ``sram_64x256``
+     - one trie level each, 64 rows of sixteen 16-bit slots
+   * - ``fakeram_256x128``
+     - 16.72 x 84.00
+     - 1
+     - ``sram_256x128``
+     - map-cache, two 64-bit entries a row
+   * - ``fakeram_256x64``
+     - 16.72 x 42.00
+     - 2
+     - ``sram_256x64``
+     - one for the locator sets, one for the RLOCs
+
+The macros are single-port and are used without write masks. All their signal
+pins lie on the west edge on M4, with ``rd_out`` at the bottom, ``wd_in`` in the
+middle and address and controls at the top. A 64x256 macro has its 256 read-data
+pins in 12.3 µm, one on every M4 track.
+
+The kit ships no usable simulation model for these macros, so the project
+writes one for each under the kit's module and pin names. The models behave as
+follows.
+
+* A rising ``clk`` edge with ``ce_in`` and ``we_in`` high writes ``wd_in`` over
+  the whole row at ``addr_in``.
+* ``rd_out`` changes only at a rising ``clk`` edge with ``ce_in`` high. It then
+  shows the row's contents from before that edge, on a write as on a read.
+* At every other time ``rd_out`` holds its value.
+* The contents start unknown.
+
+``ce_in`` and ``we_in`` are forced low while ``scan_en`` is high, so a scan
+shift never writes a table. A stage raises ``ce_in`` only for a lookup
+that reads the table or a marker that writes it.
+
+Top
+---
+
+Update broadcast. The update port has an input register at the north edge and
+a credit counter for each pipe, which starts at four. A word is sent only when
+every pipe holds a credit, and ``upd_ready`` is low otherwise. The broadcast
+runs down the trunk and the credit pulses return up it, both registered at
+every second partition. The credit counters, the trunk registers and the pipes'
+FIFOs are all in the core domain and are all cleared by a core reset, so the
+reset cannot leave a credit behind.
+
+Punt path. Each pipe's punt record has no ready. It returns north through the
+trunk registers into the pipe's eight-entry FIFO in the north region, past the
+pipe's policer. The arbiter, the global shaper and the CPU port's output
+register sit beside the FIFOs. Their rules are in Interface, Punt path.
+
+APB and crossings. The APB3 register block is the only logic on ``apb_clk``.
+The configuration registers cross to ``clk`` as one image, by a request and
+acknowledge handshake with held data, and the core keeps the copy that the
+pipes use (``cfg_*``). A status read crosses the same way, with its address
+held on the way in and its data held on the way back. Every crossing is listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 20 46
+
+   * - signal
+     - direction
+     - scheme
+   * - ``rst_n``
+     - pin to ``clk``
+     - reset synchroniser
+   * - ``apb_rst_n``
+     - pin to ``apb_clk``
+     - reset synchroniser
+   * - core reset state
+     - ``clk`` to ``apb_clk``
+     - two-flop synchroniser
+   * - image request, status request
+     - ``apb_clk`` to ``clk``
+     - two-flop synchroniser
+   * - image and status acknowledge
+     - ``clk`` to ``apb_clk``
+     - two-flop synchroniser
+   * - image, status address
+     - ``apb_clk`` to ``clk``
+     - held data, qualified by the request
+   * - status data
+     - ``clk`` to ``apb_clk``
+     - held data, qualified by the acknowledge
+
+Every crossing path is bounded by a maximum delay of one core period
+(0.909 ns), with clock latency ignored and hold not checked. This keeps the
+held data settled before the request or acknowledge has passed its two
+synchroniser flops.
+
+Pass-through. ``pt_in`` enters a flop stage in the north region and a second
+stage in the south region, then leaves on ``pt_out``. The two stages are
+written as separate named stages so that the flow can place them apart. They
+have no reset and no enable.
+
+Partition ties. The eight partitions are copies of one hardened block and are
+instantiated without parameter overrides. Each copy's ``pipe_id`` is tied to
+its pipe number in the top, and it is the only source of a pipe's identity
+(nonce seed, pipe field of the punt record). ``cfg_enable`` of pipe k is high
+when the configuration image has been loaded and ENABLE bit k is set.
+
+Scan
+----
+
+The design is full scan. Every flop is a scan flop except the synchroniser
+flops. Each chain stays in one clock domain, so no lockup latches are needed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 12 14 14 24
+
+   * - chains
+     - count
+     - clock
+     - flops (est.)
+     - per chain
+     - ports
+   * - each partition
+     - 16
+     - ``clk``
+     - 5,600
+     - 350
+     - in on the west, out on the east
+   * - top, core
+     - 20
+     - ``clk``
+     - 6,500
+     - 325
+     - in on the north, out on the south
+   * - top, APB
+     - 4
+     - ``apb_clk``
+     - 1,000
+     - 250
+     - in on the north, out on the south
+
+A chain holds at most 500 flops, so a partition fills about 70% of its chains.
+A 256-bit row register in each trie level would raise the partition to 7,600
+to 7,900 flops, which is one reason the slot is taken straight from the SRAM
+output. In ``shift``
+the clock gates are held open by ``scan_en``, the SRAMs are disabled and the
+resets come from the pins. The mapping of chains to ``scan_in`` and
+``scan_out`` bits is in Interface, Top-level ports.
+
+Cell library
+------------
+
+Every step, from synthesis to ECO, works on a restricted view of the kit that
+``scripts/restrict_kit.py`` builds at build time. It removes these cells from
+every flavour and corner:
+
+* every drive below x1,
+* four-input NAND and NOR,
+* AOI and OAI cells with a three-input group,
+* every SLVT sequential cell.
+
+Fillers and taps stay. Because cells are only removed, the kit's decks apply
+unchanged. Every final netlist must contain no withdrawn instance. SLVT cells
+may make up at most 32% of the cells at each level. LVT is the base flavour
+for flops and the clock tree.
+
+Without half adders, adders map to full adders and plain gates, so the CRC and
+the header checksum take more stages than usual.
+
+Timing budgets
+--------------
+
+The top's ports are budgeted by interface. A budget applies in both directions
+to every port of its interface, a ready included, and counts from the mean
+clock arrival at the port registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 18 30
+
+   * - interface
+     - ports
+     - edge
+     - budget in ``func``
+   * - descriptors
+     - ``desc_*``
+     - west
+     - 410 ps
+   * - headers
+     - ``hdr_*``
+     - east
+     - 365 ps
+   * - table update
+     - ``upd_*``
+     - north
+     - 365 ps
+   * - punt
+     - ``punt_*``
+     - north
+     - 320 ps
+   * - pass-through
+     - ``pt_in``, ``pt_out``
+     - north, south
+     - 455 ps
+   * - APB3
+     - ``apb_*``
+     - north
+     - 5 ns on ``apb_clk``
+   * - every other port
+     -
+     -
+     - 455 ps
+
+In ``shift`` every port is budgeted at 3.0 ns. Every input is driven by
+``BUFx4_ASAP7_75t_R`` and every port sees a 5 fF load.
+
+Partition budgets
+~~~~~~~~~~~~~~~~~
+
+The partition's port budgets are derived from the top's, since a path that
+crosses the partition edge must fit one core period between the top's half and
+the partition's half. The top's half is computed for the copy with the longest
+top path, because all eight copies share one set of budgets.
+
+* ``desc_*`` and ``hdr_*`` connect through a port buffer in the 5 µm strip to
+  the partition's west or east pins. Their partition budget is the top's budget
+  plus the delay of that buffer and its wire.
+* The north-edge inputs (``upd_*``, ``cfg_*``, ``rst_n``) come from top
+  registers in the trunk. Their budget is the register's clock-to-output delay
+  plus the longest wire to the partition's pin.
+* The north-edge outputs (``punt_*``, ``upd_credit``, ``stat_*``) go to top
+  registers in the trunk. Their budget is the longest wire from the pin plus
+  the capturing register's setup time.
+
+The figures are set in the partition's constraints (``flow/sdc/lisp_pipe.sdc``)
+and its sign-off configuration, and are repeated here with their derivation. The
+delays on the top's side are SS figures with the 5% derate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 15 15
+
+   * - partition ports
+     - top's side of the path
+     - input
+     - output
+   * - ``desc_*``
+     - 410 ps budget, port buffer and strip wire (45 ps in, 65 ps out)
+     - 455 ps
+     - 475 ps
+   * - ``hdr_*``
+     - 365 ps budget, port buffer and strip wire
+     - 410 ps
+     - 430 ps
+   * - north edge
+     - trunk register (72 ps), one 280 µm segment (126 ps), pin buffer
+       (45 ps), rounded up
+     - 250 ps
+     - 250 ps
+   * - ``scan_in``, ``scan_out`` in ``func``
+     - 455 ps budget, port buffer and strip wire
+     - 500 ps
+     - 520 ps
+   * - every port in ``shift``
+     - 3.0 ns budget, rounded up
+     - 3.1 ns
+     - 3.1 ns
+
+The top's clock tree is balanced against the partitions' insertion delay, so
+both halves count from the same mean clock arrival.
+
+SRAM margins
+~~~~~~~~~~~~
+
+The SRAM clock pins are scheduled ahead of the registers around them (see
+Clock trees). The lead helps the read path and costs the address and write
+path. The figures below are for SS and rest on the typical SRAM view, so they
+are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16
+
+   * - term
+     - read path
+     - address path
+   * - period
+     - 909 ps
+     - 909 ps
+   * - setup uncertainty
+     - −27 ps
+     - −27 ps
+   * - SRAM clock lead
+     - +90 ps
+     - −90 ps
+   * - SRAM clock to ``rd_out``, 218 ps with 10% derate
+     - −240 ps
+     -
+   * - SRAM input setup, 50 ps with 10% derate
+     -
+     - −55 ps
+   * - scan flop clock to output
+     -
+     - −70 ps
+   * - scan flop setup
+     - −30 ps
+     -
+   * - left for logic and wire
+     - 702 ps
+     - 667 ps
+
+The read path carries the 16:1 slot multiplexer from the pin bank into the
+slot register. The address path carries the slot decode and the next row
+address to the next level's SRAM.
+
+The SRAM views give a 50 ps input hold at every corner. At FF the lead of at
+least 50 ps plus a flop's clock-to-output of about 30 ps gives about 80 ps
+against at most 63 ps (the 50 ps hold with its 10% derate, plus 8 ps
+uncertainty), so the SRAM inputs need no hold buffers.
+
+Floorplan
+---------
+
+The outline below is an estimate. It is fixed at RTL freeze from the measured
+cell area at 54% partition utilization.
+
+Partition size
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 12 18
+
+   * - item
+     - size
+     - count
+     - area (µm²)
+   * - ``fakeram7_64x256``
+     - 33.25 x 46.80 µm
+     - 8
+     - 12,449
+   * - ``fakeram_256x128``
+     - 16.72 x 84.00 µm
+     - 1
+     - 1,404
+   * - ``fakeram_256x64``
+     - 16.72 x 42.00 µm
+     - 2
+     - 1,404
+   * - macros
+     -
+     - 11
+     - 15,258
+   * - standard cells after scan, tree and repair (est.)
+     -
+     - 25,000
+     - 5,000
+   * - total placed
+     -
+     -
+     - 20,258
+
+The cell area assumes 5,600 scan flops at 0.36 µm² (about 2,040 µm²) and about
+0.15 µm² for each other cell, buffers of the clock tree and of repair
+included. At 54% the partition needs 20,258 / 0.54 = 37,500 µm². The height is
+set by two trie SRAMs stacked north to south (93.6 µm) plus a 36 µm band for
+the side pipeline, so the partition is 130 µm high and 290 µm wide
+(37,700 µm², 53.7%).
+
+Across the width, each trie cluster takes two SRAM widths (66.5 µm) plus its
+logic channel. With 15 µm channels the two trie clusters take 163 µm and the
+third cluster (two columns of 16.72 µm) 48 µm, which leaves about 79 µm for the
+input logic at the west edge, the header logic at the east edge and the gaps
+between clusters.
+
+Die size
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 18 18
+
+   * - item
+     - width (µm)
+     - height (µm)
+   * - eight partitions, stacked
+     - 290
+     - 1,040
+   * - seven plain channels of 10 µm
+     -
+     - 70
+   * - north top region
+     -
+     - 30
+   * - south top region
+     -
+     - 12
+   * - port-buffer strips, west and east, 5 µm each
+     - 10
+     -
+   * - die
+     - 300
+     - 1,152
+
+The die is about 300 x 1,150 µm, close to four times as high as wide. A
+channel may grow to 12 µm if the top's cells need it, and carries no logic
+other than trunk registers, repeaters and clock taps. The north region holds
+the APB block, the update input, the punt FIFOs, policers, arbiter and shaper,
+the CPU port, the synchronisers and the first pass-through stage. The south
+region holds the second pass-through stage.
+
+Inside the partition
+~~~~~~~~~~~~~~~~~~~~
+
+Data flows west to east. The descriptor input, the instance table and the CRC
+sit at the west edge. The eight trie SRAMs form two clusters of four, each
+around a vertical logic channel. In a cluster two SRAMs face the channel from
+each side, one against the north edge and one against the south edge. The west
+pair is mirrored (MY) so that its pins face east. Of each facing pair, one SRAM
+is also flipped vertically, so that the two read-data banks lie at opposite
+ends of the channel and do not share M4 tracks. The trie levels follow the path
+around each cluster, levels 0 to 3 in the west cluster and 4 to 7 in the east
+one.
+
+The slot multiplexer of each SRAM is placed against its read-data bank, and
+keep-outs hold other logic away from the pin areas. The map-cache SRAM and the
+two 256x64 SRAMs form a third cluster east of the trie, around a channel of
+their own with their pins facing it. Header build and the output register sit
+at the east edge. A horizontal band through the middle of the trie clusters
+carries the side pipeline. The 84 µm map-cache SRAM blocks the middle of the
+third cluster, so the band passes through that cluster's channel.
+
+Pins and layers
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 56 18
+
+   * - edge
+     - layer
+     - partition pins
+     - count
+   * - west
+     - M4
+     - ``desc_*``, ``scan_in``
+     - 178
+   * - east
+     - M4
+     - ``hdr_*``, ``scan_out``
+     - 338
+   * - north, centred
+     - M5
+     - ``clk``, ``rst_n``, ``upd_*``, ``upd_credit``, ``punt_*``, ``cfg_*``,
+       ``stat_*``, ``pipe_id``, ``scan_en``, ``test_mode``
+     - 264
+
+A 130 µm edge offers 2,700 M4 tracks and the north edge 6,000 M5 tracks, so
+pin density is not a limit. The partition routes signals on M1 to M5. The top
+routes signals on M1 to M7 and uses M8 and M9 for power.
+
+The top's pins follow the data. Pipe k's descriptor pins and scan inputs lie on
+the west edge beside partition k, its header pins and scan outputs on the east
+edge beside it, in pipe order. APB, update, punt, ``pt_in``, ``clk``,
+``rst_n`` and the top's scan inputs are on the north edge, ``pt_out`` and the
+top's scan outputs on the south edge.
+
+Top routing
+~~~~~~~~~~~
+
+A vertical trunk down the centre on M7 carries the update broadcast, the credit
+returns, the punt returns, configuration, status, the reset and the clock
+spine. The 512-bit pass-through bus runs on M7 in a band of its own. Both use
+about 1,250 of the 4,690 M7 tracks across the die. Repeaters and trunk
+registers are placed only in the channels and the top regions, because the
+partitions are hard. A repeated segment spans two partition pitches, about
+280 µm of M7, and takes about 120 ps at SS. The pass-through path from the
+north stage to the south stage crosses about 1,100 µm in about 650 ps, against
+882 ps after uncertainty.
+
+Clock trees
+-----------
+
+Partition. One tree is built from ``clk`` at the centre of the north edge, with
+its wires on M5. The SRAM clock pins hang on the register tree behind their
+stage gates rather than on a tree of their own. They are scheduled at least
+50 ps ahead of the registers that launch into them at FF, which is about 90 ps
+at SS. The lead is set at FF because the SRAM views are typical only, so their
+50 ps input hold does not shrink at the fast corner, and a lead set at SS would
+shrink to about 28 ps there. It covers hold on the 2,398 SRAM data, address and
+control inputs of a partition without a buffer on each.
+
+Top. A spine runs from ``clk`` down the centre on M7, with a tap buffer in each
+channel and in each top region. A tap drives the clock pin of the partition
+south of it and the registers of its own channel. The top is balanced against
+the partitions' insertion delay as their timing views give it. ``apb_clk``
+drives only the north region and has a small tree of its own there.
+
+Power grid
+----------
+
+The partition has M1 and M2 rails along the rows and M5 straps across them and
+over the SRAMs, whose supply pins are M4 stripes. Its supply pins are the M5
+straps. The top joins them from an M8 and M9 mesh through via stacks and is
+fed at bump sites on its M9 straps, at a 50 µm pitch for each rail. The
+300 x 1,150 µm die offers 6 x 23 = 138 sites per rail.
+
+Static IR drop is shared between the levels, since their drops add.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - level
+     - share
+     - at 0.70 V (TT)
+   * - partition, from its M5 pins
+     - 1.0%
+     - 7 mV
+   * - top, from the bump sites to the partition pins
+     - 2.0%
+     - 14 mV
+   * - together, per rail
+     - 3%
+     - 21 mV
+
+The SRAM power at full rate is taken from the table below. A partition's
+SRAMs draw 19.8 mW and the die's 158.4 mW, about 226 mA at 0.70 V or 1.6 mA per
+bump site. The logic's share comes from the activity of the workload run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 12 20
+
+   * - macro
+     - power each
+     - per pipe
+     - per pipe total
+   * - ``fakeram7_64x256``
+     - 1.8 mW
+     - 8
+     - 14.4 mW
+   * - ``fakeram_256x128``
+     - 2.4 mW
+     - 1
+     - 2.4 mW
+   * - ``fakeram_256x64``
+     - 1.5 mW
+     - 2
+     - 3.0 mW
+
+Size
+----
+
+The cell counts below are estimates. They guide the floorplan and the size
+check, and the design is never padded or cut to meet them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20
+
+   * - item
+     - cells (est.)
+   * - one partition
+     - 25,000
+   * - top, planned
+     - 18,000
+   * - block, planned (8 x 25,000 + 18,000)
+     - 218,000
+   * - top, counted bottom-up
+     - 19,500
+
+The bottom-up count of the top is made of about 5,500 port buffers, 4,100
+punt FIFO flops, 1,000 pass-through flops, 2,700 repeaters and 6,000 other
+cells. It exceeds the planned 18,000, and the first synthesis of the top will
+show by how much. If it confirms the excess, the planned size is corrected.
+
+Open points
+-----------
+
+* The partition's port budgets rest on estimated wire and buffer delays until
+  the top is placed and routed.
+* The reset tree's register stages add to the delay of a core reset at the
+  pipes' ports. Interface, Clocks, resets and transfers states the delay of the
+  synchroniser alone, and the two must be reconciled before the benches check
+  reset timing to the cycle.
+* The outline, the channel widths and the cell area are estimates until RTL
+  freeze.
