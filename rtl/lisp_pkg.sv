@@ -128,4 +128,73 @@ package lisp_pkg;
   // nonce generator
   localparam logic [20:0] NONCE_SEED_LOW = 21'h15A5A5;
 
+  // top level
+  localparam int CHANNELS = PIPES / 2;
+  localparam int PT_W = 512;
+  localparam int SCAN_W = 152;
+  localparam int PIPE_SCAN_W = 16;
+  localparam int UPD_CREDITS = 4;
+  localparam int PUNT_FIFO_DEPTH = 8;
+
+  // punt record as stored in the top: bits 58:56 are zero and are dropped
+  localparam int PUNT_KEEP_W = PUNT_W - 3;
+
+  // event pulses returned by each pipe
+  localparam int EV_LOOKUP = 0;
+  localparam int EV_ENCAP = 1;
+  localparam int EV_DROP = 2;
+  localparam int EV_PUNT = 3;
+  localparam int EV_UPD_DROP = 4;
+  localparam int EV_CREDIT = 5;
+  localparam int EV_W = 6;
+
+  // apb register map, byte addresses
+  localparam logic [11:0] A_ID = 12'h000;
+  localparam logic [11:0] A_ENABLE = 12'h004;
+  localparam logic [11:0] A_UDP_DPORT = 12'h008;
+  localparam logic [11:0] A_OUTER_TTL = 12'h00C;
+  localparam logic [11:0] A_GLOBAL_BUCKET = 12'h010;
+  localparam logic [11:0] A_PIPE_BUCKET = 12'h020;
+  localparam logic [11:0] A_STATUS = 12'h100;
+  localparam logic [11:0] A_PUNTS_SENT = 12'h200;
+
+  // per-pipe status registers, in address order
+  localparam int ST_LOOKUPS = 0;
+  localparam int ST_ENCAPS = 1;
+  localparam int ST_DROPS = 2;
+  localparam int ST_PUNTS = 3;
+  localparam int ST_PUNT_DROPS = 4;
+  localparam int ST_UPD_DROPS = 5;
+  localparam int ST_FIFO_LEVEL = 6;
+  localparam int ST_COUNT = 7;
+
+  // apb register values
+  localparam logic [31:0] ID_VALUE = 32'h4C495350;
+  localparam logic [8:0] ENABLE_RESET = 9'h1FF;
+  localparam logic [15:0] UDP_DPORT_RESET = 16'h10F5;
+  localparam logic [7:0] OUTER_TTL_RESET = 8'h40;
+  localparam int PUNT_ENABLE = 8;
+
+  // token bucket register: interval in 15:0, burst in 31:16
+  typedef struct packed {
+    logic [15:0] burst;
+    logic [15:0] interval;
+  } bucket_t;
+
+  // configuration image, sent whole from apb_clk to clk
+  typedef struct packed {
+    logic [8:0]          enable;
+    logic [15:0]         udp_dport;
+    logic [7:0]          ttl;
+    bucket_t             global_bucket;
+    bucket_t [PIPES-1:0] pipe_bucket;
+  } cfg_image_t;
+
+  // status register address, sent from apb_clk to clk
+  typedef struct packed {
+    logic       global_reg;
+    logic [2:0] pipe;
+    logic [2:0] index;
+  } status_addr_t;
+
 endpackage

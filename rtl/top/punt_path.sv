@@ -1,0 +1,127 @@
+module punt_path
+  import lisp_pkg::*;
+(
+  input  logic                              clk,
+  input  logic                              rst_n,
+  input  logic                              scan_en,
+  input  logic                              loaded,
+  input  logic                              punt_enable,
+  input  bucket_t                           global_bucket,
+  input  bucket_t [PIPES-1:0]               pipe_bucket,
+  input  logic [PIPES-1:0]                  record_valid,
+  input  logic [PIPES-1:0][PUNT_KEEP_W-1:0] record_data,
+  output logic [PIPES-1:0]                  record_drop,
+  output logic [PIPES-1:0][3:0]             fifo_level,
+  output logic                              punt_valid,
+  input  logic                              punt_ready,
+  output logic [PUNT_W-1:0]                 punt_data,
+  output logic                              punt_sent
+);
+
+  logic                              bucket_rst_n;
+  logic [PIPES-1:0]                  policer_pass;
+  logic [PIPES-1:0]                  push;
+  logic [PIPES-1:0]                  pop;
+  logic [PIPES-1:0]                  full;
+  logic [PIPES-1:0]                  occupied;
+  logic [PIPES-1:0][PUNT_KEEP_W-1:0] head;
+
+  // the image has no reset, so the buckets stay clear until it is loaded
+  assign bucket_rst_n = rst_n && loaded;
+
+  // policers and fifos
+  for (genvar k = 0; k < PIPES; k++) begin : g_pipe
+    token_bucket u_policer (
+      .clk    (clk),
+      .rst_n  (bucket_rst_n),
+      .setting(pipe_bucket[k]),
+      .request(record_valid[k]),
+      .pass   (policer_pass[k])
+    );
+
+    assign push[k] = policer_pass[k] && !full[k];
+    assign record_drop[k] = record_valid[k] && !push[k];
+
+    punt_fifo u_fifo (
+      .clk      (clk),
+      .rst_n    (rst_n),
+      .scan_en  (scan_en),
+      .push     (push[k]),
+      .push_data(record_data[k]),
+      .pop      (pop[k]),
+      .head     (head[k]),
+      .full     (full[k]),
+      .occupied (occupied[k]),
+      .level    (fifo_level[k])
+    );
+  end
+
+  // round-robin arbiter
+  logic [2:0]             pointer;
+  logic [PIPES-1:0]       from_pointer;
+  logic [PIPES-1:0]       candidates;
+  logic [PIPES-1:0]       grant;
+  logic [2:0]             grant_index;
+  logic [PUNT_KEEP_W-1:0] granted_record;
+  logic                   room;
+  logic                   shaper_request;
+  logic                   fire;
+
+  assign from_pointer = occupied & (8'hFF << pointer);
+  assign candidates = (from_pointer != 8'd0) ? from_pointer : occupied;
+  assign grant = candidates & (~candidates + 8'd1);
+
+  always_comb begin
+    grant_index = 3'd0;
+    granted_record = '0;
+    for (int k = 0; k < PIPES; k++) begin
+      grant_index = grant_index | ({3{grant[k]}} & 3'(k));
+      granted_record = granted_record | ({PUNT_KEEP_W{grant[k]}} & head[k]);
+    end
+  end
+
+  // global shaper, which delays a grant and never drops
+  assign room = !punt_valid || punt_ready;
+  assign shaper_request = (occupied != 8'd0) && punt_enable && room;
+
+  token_bucket u_shaper (
+    .clk    (clk),
+    .rst_n  (bucket_rst_n),
+    .setting(global_bucket),
+    .request(shaper_request),
+    .pass   (fire)
+  );
+
+  assign pop = grant & {PIPES{fire}};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pointer <= 3'd0;
+    end else if (fire) begin
+      pointer <= grant_index + 3'd1;
+    end
+  end
+
+  // cpu port
+  logic [PUNT_KEEP_W-1:0] out_record;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      punt_valid <= 1'b0;
+    end else if (fire) begin
+      punt_valid <= 1'b1;
+    end else if (punt_ready) begin
+      punt_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fire) begin
+      out_record <= granted_record;
+    end
+  end
+
+  assign punt_data = {out_record[PUNT_KEEP_W-1:P_IID_HI+1], 3'b000, out_record[P_IID_HI:0]};
+  assign punt_sent = punt_valid && punt_ready;
+
+endmodule
