@@ -533,8 +533,10 @@ unmapped address, or a write to an unmapped or read-only address, completes with
 The configuration registers (RW) live in the APB domain, and the core works on
 a copy of all of them, the image. A write updates the register and sends the
 whole image to the core; the access completes only when the core has taken it,
-so a completed write is in use. Status registers (RO, core) live in the core
-domain; a read fetches the value from there. Both take a few ``apb_clk`` wait
+so a completed write is in use. Records whose lookups are in flight when the
+image changes may carry the old or the new values, but each record is built
+from one image, so its IPv4 checksum always matches its TTL. Status registers
+(RO, core) live in the core domain; a read fetches the value from there. Both take a few ``apb_clk`` wait
 states. ID and configuration reads are answered from the APB domain at once.
 
 Reset behaviour

@@ -53,10 +53,15 @@ module hdr_build
   end
 
   // fixed header words, summed once from the static configuration
+  // the ttl travels with the sum taken from it, so a record never pairs one ttl with another's checksum
   logic [19:0] fixed_sum;
+  logic [7:0]  fixed_ttl;
+  logic [15:0] fixed_dport;
 
   always_ff @(posedge gclk) begin
     fixed_sum <= 20'(16'h4500) + 20'(IPV4_FLAGS_FRAG) + 20'({cfg_ttl, PROTO_UDP});
+    fixed_ttl <= cfg_ttl;
+    fixed_dport <= cfg_udp_dport;
   end
 
   // carry-save tree of the six varying words, then one prefix add.
@@ -106,6 +111,8 @@ module hdr_build
   logic [31:0] dst_1;
   logic [31:0] src_1;
   logic [19:0] sum_1;
+  logic [7:0]  ttl_1;
+  logic [15:0] dport_1;
 
   assign step = in_valid && in_action == ACT_ENCAP;
 
@@ -130,6 +137,8 @@ module hdr_build
     dst_1 <= in_dst;
     src_1 <= in_src;
     sum_1 <= sum_next;
+    ttl_1 <= fixed_ttl;
+    dport_1 <= fixed_dport;
   end
 
   // stage 2: end-around carry, then the record.
@@ -171,8 +180,8 @@ module hdr_build
     end
     if (encap) begin
       record[H_IPV4_HI:H_IPV4_LO] = {16'h4500, total_length_1, 16'h0000, IPV4_FLAGS_FRAG,
-                                     cfg_ttl, PROTO_UDP, checksum, src_1, dst_1};
-      record[H_UDP_HI:H_UDP_LO] = {sport_1, cfg_udp_dport, udp_length_1, 16'h0000};
+                                     ttl_1, PROTO_UDP, checksum, src_1, dst_1};
+      record[H_UDP_HI:H_UDP_LO] = {sport_1, dport_1, udp_length_1, 16'h0000};
       record[H_LISP_HI:H_LISP_LO] = {LISP_FLAGS, nonce_1, iid_1, lsb_1};
     end
   end
