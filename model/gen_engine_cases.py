@@ -27,131 +27,145 @@ POOL_SWEEP = 2
 POOL_ORDER = 3
 POOL_STAGED = 4
 POOL_ENCAP = 5
-POOL_NEGATIVE = 6
 
-IID_A = 0x000100
-IID_B = 0x000200
-IID_C = 0x000300
-IID_OFF = 0x000400
-IID_D = 0x000500
-IID_NEW = 0x000600
-IID_NONE = 0x999999
+IID_A = 0x5A3C01
+IID_B = 0xA5C302
+IID_C = 0x0F0F03
+IID_OFF = 0x3C5A04
+IID_D = 0xC3A505
+IID_NEW = 0x96E906
+IID_E = 0x7E1D0E
+IID_F = 0xE1B00F
+IID_NONE = 0xFFFFFF
+
+# locator sets by name: (row, bounds, last, base); rows and bases are spread
+# so that every row and data bit of the update words is used
+LOCSETS = {
+    "eight": (0x41, lm.equal_bounds(8), 7, 0x9C),
+    "two": (0x92, [31, 63], 1, 0x3B),
+    "one": (0x23, [63], 0, 0xE0),
+    "weighted": (0xC4, [9, 40, 63], 2, 0x5D),
+    "wrap": (0x15, lm.equal_bounds(4), 3, 0xFE),
+    "short": (0xF6, [10, 20, 30], 2, 0x77),
+}
+SWEEP_BASE = LOCSETS["eight"][3]
+
+# map-cache entries by name: (number, valid, action, locator set, status bits)
+ENTRIES = {
+    "eight": (0x1F3, 1, lm.MAP_ENCAP, "eight", 0x81),
+    "two": (0x0A6, 1, lm.MAP_ENCAP, "two", 0x03),
+    "one": (0x154, 1, lm.MAP_ENCAP, "one", 0x01),
+    "drop": (0x155, 1, lm.MAP_DROP, "one", 0x00),
+    "negative": (0x0E9, 1, lm.MAP_NEGATIVE, "two", 0x00),
+    "reserved": (0x17E, 1, lm.MAP_RESERVED, "two", 0x00),
+    "invalid": (0x02B, 0, lm.MAP_ENCAP, "one", 0x22),
+    "weighted": (0x1C8, 1, lm.MAP_ENCAP, "weighted", 0x07),
+    "wrap": (0x091, 1, lm.MAP_ENCAP, "wrap", 0x0F),
+    "deep": (0x13D, 1, lm.MAP_ENCAP, "one", 0xAA),
+    "net1": (0x06A, 1, lm.MAP_ENCAP, "eight", 0x55),
+    "drop2": (0x1B0, 1, lm.MAP_DROP, "two", 0x00),
+    "net3": (0x0C7, 1, lm.MAP_ENCAP, "two", 0x44),
+    "short": (0x11E, 1, lm.MAP_ENCAP, "short", 0x99),
+}
+STAIR_NAMES = ["two", "one", "weighted", "wrap", "short", "eight", "two"]
+for level, number in zip(range(1, 8), [0x033, 0x0B4, 0x135, 0x1B6, 0x0F7, 0x178, 0x1F9]):
+    ENTRIES["stair%d" % level] = (number, 1, lm.MAP_ENCAP, STAIR_NAMES[level - 1], 0x10 + 0x21 * level)
 
 
-def rloc_dst(row):
-    return 0xC6120000 | row
-
-
-def rloc_src(row):
-    return 0x0A2A0000 | (row << 8) | 0x01
+def number(name):
+    return ENTRIES[name][0]
 
 
 def rloc_value(row, generation=0):
-    return lm.rloc_row(rloc_dst(row) ^ (generation << 12), rloc_src(row) ^ (generation << 20))
+    rng = random.Random(row * 131 + generation * 7)
+    return lm.rloc_row(rng.getrandbits(24) << 8 | row, rng.getrandbits(32))
 
 
-# locator sets
-LOCSETS = {
-    1: lm.locator_set(lm.equal_bounds(8), 7, 16),
-    2: lm.locator_set([31, 63], 1, 32),
-    3: lm.locator_set([63], 0, 40),
-    4: lm.locator_set([9, 40, 63], 2, 48),
-    5: lm.locator_set(lm.equal_bounds(4), 3, 254),
-    6: lm.locator_set([10, 20, 30], 2, 56),
-}
-
-# map-cache entries: number -> (valid, action, locator set, status bits)
-ENTRIES = {
-    2: (1, lm.MAP_ENCAP, 1, 0x81),
-    3: (1, lm.MAP_ENCAP, 2, 0x03),
-    4: (1, lm.MAP_ENCAP, 3, 0x01),
-    5: (1, lm.MAP_DROP, 0, 0x00),
-    6: (1, lm.MAP_NEGATIVE, 0, 0x00),
-    7: (1, lm.MAP_RESERVED, 0, 0x00),
-    8: (0, lm.MAP_ENCAP, 3, 0x22),
-    9: (1, lm.MAP_ENCAP, 4, 0x07),
-    10: (1, lm.MAP_ENCAP, 5, 0x0F),
-    11: (1, lm.MAP_ENCAP, 3, 0xAA),
-    12: (1, lm.MAP_ENCAP, 1, 0x55),
-    13: (1, lm.MAP_DROP, 0, 0x00),
-    14: (1, lm.MAP_ENCAP, 2, 0x44),
-    15: (1, lm.MAP_ENCAP, 6, 0x99),
-}
-
-
-def entry_value(number, entries):
-    if number not in entries:
-        return 0
-    valid, action, locset, lsb = entries[number]
-    return lm.map_entry(valid, action, locset, lsb)
+def entry_value(values):
+    _, valid, action, locset, lsb = values
+    return lm.map_entry(valid, action, LOCSETS[locset][0], lsb)
 
 
 def map_row_word(row, entries):
-    return lm.update_map(row, entry_value(2 * row, entries), entry_value(2 * row + 1, entries))
+    halves = [0, 0]
+    for values in entries.values():
+        if values[0] >> 1 == row:
+            halves[values[0] & 1] = entry_value(values)
+    return lm.update_map(row, halves[0], halves[1])
+
+
+def locator_word(name, bounds=None):
+    row, default_bounds, last, base = LOCSETS[name]
+    return lm.update_locator_set(row, lm.locator_set(bounds or default_bounds, last, base))
 
 
 def base_load():
     words = []
 
     # instance table
-    words.append(lm.update_instance(0, IID_A, 0))
-    words.append(lm.update_instance(1, IID_B, 1))
-    words.append(lm.update_instance(2, IID_C, 2))
-    words.append(lm.update_instance(3, IID_A, 5))
-    words.append(lm.update_instance(4, IID_OFF, 4, valid=False))
-    words.append(lm.update_instance(5, IID_D, 3))
-    for row in range(6, 16):
-        words.append(lm.update_instance(row, 0, 0, valid=False))
+    rows = {0: (IID_A, 0), 1: (IID_B, 1), 2: (IID_C, 2), 3: (IID_A, 5), 5: (IID_D, 3),
+            13: (IID_B, 2), 14: (IID_E, 1), 15: (IID_F, 6)}
+    for row in range(16):
+        if row in rows:
+            words.append(lm.update_instance(row, rows[row][0], rows[row][1]))
+        elif row == 4:
+            words.append(lm.update_instance(row, IID_OFF, 4, valid=False))
+        else:
+            words.append(lm.update_instance(row, 0, 0, valid=False))
 
     # trie, net 0
     root0 = [lm.empty_slot()] * 16
     root0[0x0] = lm.child_slot(1)
-    root0[0xA] = lm.leaf_slot(2)
+    root0[0xA] = lm.leaf_slot(number("eight"))
     root0[0xB] = lm.child_slot(2)
-    root0[0xC] = lm.leaf_slot(3)
+    root0[0xC] = lm.leaf_slot(number("two"))
     words += lm.trie_row_words(0, 0, root0)
     region = [lm.empty_slot()] * 16
-    for index, entry in enumerate([4, 5, 6, 7, 8]):
-        region[index] = lm.leaf_slot(entry)
+    for index, name in enumerate(["one", "drop", "negative", "reserved", "invalid"]):
+        region[index] = lm.leaf_slot(number(name))
     region[5] = lm.slot(lm.SLOT_RESERVED, 4)
-    region[6] = lm.empty_slot()
-    region[7] = lm.leaf_slot(9)
-    region[8] = lm.leaf_slot(10)
-    region[9] = lm.leaf_slot(15)
+    region[7] = lm.leaf_slot(number("weighted"))
+    region[8] = lm.leaf_slot(number("wrap"))
+    region[9] = lm.leaf_slot(number("short"))
     words += lm.trie_row_words(1, 2, region)
 
-    # deep path 0x0111111x down to level 7
+    # deep path 0x0111111x, with a leaf, an empty and a reserved slot at every level
     for level in range(1, 7):
         row = [lm.empty_slot()] * 16
         row[1] = lm.child_slot(1)
+        row[2] = lm.leaf_slot(number("stair%d" % level))
+        row[4] = lm.slot(lm.SLOT_RESERVED, 1)
         words += lm.trie_row_words(level, 1, row)
     last = [lm.empty_slot()] * 16
-    last[5] = lm.leaf_slot(11)
+    last[2] = lm.leaf_slot(number("stair7"))
+    last[4] = lm.slot(lm.SLOT_RESERVED, 1)
+    last[5] = lm.leaf_slot(number("deep"))
     last[6] = lm.child_slot(3)
     words += lm.trie_row_words(7, 1, last)
 
-    # net 1, net 2, net 3
+    # nets 1, 2, 3 and 6
     root1 = [lm.empty_slot()] * 16
-    root1[0x1] = lm.leaf_slot(12)
+    root1[0x1] = lm.leaf_slot(number("net1"))
     root1[0x2] = lm.child_slot(3)
     words += lm.trie_row_words(0, 1, root1)
     words += lm.trie_row_words(1, 3, [lm.empty_slot()] * 16)
     root2 = [lm.empty_slot()] * 16
-    root2[0xF] = lm.leaf_slot(13)
+    root2[0xF] = lm.leaf_slot(number("drop2"))
     words += lm.trie_row_words(0, 2, root2)
     root3 = [lm.empty_slot()] * 16
-    root3[0x0] = lm.leaf_slot(14)
+    root3[0x0] = lm.leaf_slot(number("net3"))
     words += lm.trie_row_words(0, 3, root3)
+    root6 = [lm.empty_slot()] * 16
+    root6[0xD] = lm.leaf_slot(number("weighted"))
+    words += lm.trie_row_words(0, 6, root6)
 
     # map-cache, locator sets, rlocs
-    for row in range(1, 8):
+    for row in sorted({values[0] >> 1 for values in ENTRIES.values()}):
         words.append(map_row_word(row, ENTRIES))
-    for row, value in LOCSETS.items():
-        words.append(lm.update_locator_set(row, value))
+    for name in LOCSETS:
+        words.append(locator_word(name))
     rows = set()
-    for value in LOCSETS.values():
-        last_index = lm.bits(value, 50, 48)
-        base = lm.bits(value, 58, 51)
+    for _, _, last_index, base in LOCSETS.values():
         for index in range(last_index + 1):
             rows.add((base + index) & 0xFF)
     for row in sorted(rows):
@@ -164,21 +178,23 @@ def mid_list():
     shows, and two are dropped and counted."""
     entries = dict(ENTRIES)
     words = []
-    entries[4] = (1, lm.MAP_DROP, 3, 0x01)
-    words.append(map_row_word(2, entries))
-    words.append(lm.update_rloc(40, rloc_value(40, 1)))
-    words.append(lm.update_locator_set(2, lm.locator_set([15, 63], 1, 32)))
-    new_row = [lm.leaf_slot(12)] * 8 + [lm.leaf_slot(4)] * 8
+    one = number("one")
+    entries["one"] = (one, 1, lm.MAP_DROP, "one", 0x01)
+    words.append(map_row_word(one >> 1, entries))
+    words.append(lm.update_rloc(LOCSETS["one"][3], rloc_value(LOCSETS["one"][3], 1)))
+    words.append(locator_word("two", [15, 63]))
+    new_row = [lm.leaf_slot(number("net1"))] * 8 + [lm.leaf_slot(number("one"))] * 8
     words += lm.trie_row_words(1, 3, new_row)
     words.append(lm.update_instance(5, IID_D, 3, valid=False))
-    words.append(lm.update_instance(6, IID_NEW, 3))
-    entries[4] = ENTRIES[4]
-    words.append(map_row_word(2, entries))
+    words.append(lm.update_instance(12, IID_NEW, 3))
+    entries["one"] = ENTRIES["one"]
+    words.append(map_row_word(one >> 1, entries))
     words.append(lm.update_word(5, 0x12, 0xDEAD))
     words.append(lm.update_trie(2, 9, 1, [lm.leaf_slot(2)] * 8))
-    words.append(lm.update_rloc(16, rloc_value(16, 2)))
-    entries[14] = (1, lm.MAP_NEGATIVE, 2, 0x44)
-    words.append(map_row_word(7, entries))
+    words.append(lm.update_rloc(SWEEP_BASE, rloc_value(SWEEP_BASE, 2)))
+    net3 = number("net3")
+    entries["net3"] = (net3, 1, lm.MAP_NEGATIVE, "two", 0x44)
+    words.append(map_row_word(net3 >> 1, entries))
     return words
 
 
@@ -186,7 +202,7 @@ def staged_words():
     """Trie half 0 sent before a core reset, an RLOC word that rewrites the
     same value (held through the reset), and the half 1 sent after it."""
     empty = [lm.empty_slot()] * 8
-    return [lm.update_trie(1, 2, 0, empty), lm.update_rloc(16, rloc_value(16)),
+    return [lm.update_trie(1, 2, 0, empty), lm.update_rloc(SWEEP_BASE, rloc_value(SWEEP_BASE)),
             lm.update_trie(1, 2, 1, empty)]
 
 
@@ -239,12 +255,29 @@ def build_templates(rng):
     for _ in range(2):
         t.add(mix + [POOL_ORDER], t.make(IID_D, 0x00000000 | rng.getrandbits(28)), 2)
 
+    # a leaf, an empty and a reserved slot at every level of the deep path
+    for level in range(1, 8):
+        for nibble, weight in [(2, 2), (3, 1), (4, 1)]:
+            nibbles = [0] + [1] * (level - 1) + [nibble]
+            dip = 0
+            for value in nibbles:
+                dip = dip << 4 | value
+            bits_left = 32 - 4 * len(nibbles)
+            dip = dip << bits_left | rng.getrandbits(bits_left) if bits_left else dip
+            pools = mix + [POOL_ENCAP] if nibble == 2 else mix
+            t.add(pools, t.make(IID_A, dip), weight)
+
+    # instance rows 13 to 15
+    for low in [3, 60]:
+        t.add(mix + [POOL_ENCAP], t.make(IID_E, 0x10000000 | rng.getrandbits(28), low), 2)
+        t.add(mix + [POOL_ENCAP], t.make(IID_F, 0xD0000000 | rng.getrandbits(28), low), 2)
+
     # drops, negative entries and misses
     for _ in range(2):
         t.add(mix + [POOL_STAGED], t.make(IID_A, 0xB1000000 | rng.getrandbits(24)))
         t.add(mix, t.make(IID_C, 0xF0000000 | rng.getrandbits(28)))
-    t.add(mix + [POOL_STAGED, POOL_NEGATIVE], t.make(IID_A, 0xB2000000 | rng.getrandbits(24)))
-    t.add(mix + [POOL_STAGED, POOL_NEGATIVE], t.make(IID_A, 0xB3000000 | rng.getrandbits(24)))
+    t.add(mix + [POOL_STAGED], t.make(IID_A, 0xB2000000 | rng.getrandbits(24)))
+    t.add(mix + [POOL_STAGED], t.make(IID_A, 0xB3000000 | rng.getrandbits(24)))
     t.add(mix + [POOL_STAGED], t.make(IID_A, 0xB4000000 | rng.getrandbits(24)))
     t.add(mix + [POOL_STAGED], t.make(IID_A, 0xB5000000 | rng.getrandbits(24)))
     t.add(mix + [POOL_STAGED], t.make(IID_A, 0xB6000000 | rng.getrandbits(24)))
@@ -297,10 +330,11 @@ def variants(descs, load, mid):
 
 
 def punt_plan():
-    """Per-pipe policer cases of the punt run: (preload, interval, burst,
-    count, spacing). Each pipe's misses are sent alone, so the FIFO never
-    fills. A preloaded bucket runs at interval 1 until it is full, then takes
-    its interval; the others are set from zero and left long enough to fill."""
+    """Per-pipe policer cases of the punt run, two passes of eight pipes:
+    (preload, interval, burst, count, spacing). Each pipe's misses are sent
+    alone, so the FIFO never fills. A preloaded bucket runs at interval 1
+    until it is full, then takes its interval; the others are set and left
+    long enough to fill. In the second pass every pipe refills."""
     return [
         (0, 0, 3, 24, 4),
         (1, 0xFFFF, 5, 12, 4),
@@ -310,6 +344,14 @@ def punt_plan():
         (0, 1, 1, 24, 2),
         (0, 2, 1, 24, 1),
         (0, 0, 0, 24, 4),
+        (0, 21, 3, 60, 2),
+        (0, 13, 2, 60, 2),
+        (0, 37, 4, 60, 2),
+        (0, 10, 1, 60, 2),
+        (0, 42, 5, 60, 2),
+        (0, 6, 3, 60, 2),
+        (0, 27, 2, 60, 2),
+        (0, 18, 4, 60, 2),
     ]
 
 
@@ -339,6 +381,7 @@ def hexline(value, width):
 
 def write(name, values, width):
     with open(os.path.join(OUT, name), "w") as handle:
+        handle.write("// generated by model/gen_engine_cases.py\n")
         for value in values:
             handle.write(hexline(value, width) + "\n")
 
@@ -385,7 +428,7 @@ def main():
                              | register.reset << 32 | register.mask)
 
     sizes = [len(load), len(templates.descs), len(variant_rows), len(mid), mid_drops,
-             len(pool_entries), len(pool_index), len(register_rows)]
+             len(pool_entries), len(pool_index), len(register_rows), SWEEP_BASE]
 
     write("sizes.hex", sizes, 32)
     write("load.hex", load, 160)
@@ -397,6 +440,7 @@ def main():
     write("pools.hex", pool_entries, 16)
     write("pool_index.hex", pool_index, 32)
     write("punt_plan.hex", plan_rows, 128)
+    assert len(plan_rows) == 16
     write("shaper_plan.hex", shaper_rows, 128)
     write("registers.hex", register_rows, 80)
 

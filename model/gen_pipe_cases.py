@@ -36,6 +36,7 @@ NONCE_COUNT = 1800
 KIND_WORD = 0
 KIND_RESET = 1
 KIND_DISABLE = 2
+KIND_TEST_RESET = 3
 
 FLAG_WRITE = 1
 FLAG_DROP = 2
@@ -102,9 +103,11 @@ class Run:
     def word(self, word, delay=0, switch=False):
         self.pending_updates.append(dict(kind=KIND_WORD, word=word, delay=delay, length=0, switch=switch))
 
-    def reset(self, delay, length=4, poison=None):
-        self.pending_updates.append(dict(kind=KIND_RESET, word=poison or 0, delay=delay, length=length,
-                                         switch=False, poison=poison is not None))
+    def reset(self, delay, length=4, poison=None, test_mode=False):
+        """A reset of length cycles. With test_mode the bench raises test_mode
+        with it and keeps it high until the next reset."""
+        self.pending_updates.append(dict(kind=KIND_TEST_RESET if test_mode else KIND_RESET, word=poison or 0,
+                                         delay=delay, length=length, switch=False, poison=poison is not None))
 
     def disable(self, delay, length):
         self.pending_updates.append(dict(kind=KIND_DISABLE, word=0, delay=delay, length=length, switch=False))
@@ -124,7 +127,7 @@ class Run:
     def end_group(self):
         """Resolve the group against every possible table state and append it."""
         words = [entry for entry in self.pending_updates if entry["kind"] == KIND_WORD]
-        resets = [entry for entry in self.pending_updates if entry["kind"] == KIND_RESET]
+        resets = [entry for entry in self.pending_updates if entry["kind"] in (KIND_RESET, KIND_TEST_RESET)]
         assert len(resets) <= 1
         switches = [index for index, entry in enumerate(words) if entry["switch"]]
         assert len(switches) <= 1
@@ -725,6 +728,25 @@ def corners(rng):
                                        (lm.ACT_PUNT, lm.PUNT_NO_IID): 0.1}):
         run.desc(desc)
     run.end_group()
+
+    # one IID in all sixteen rows, row k giving net k, then the rows dropped
+    # from the bottom up, so each row in turn is the lowest of several matches.
+    # a net that is not a bit subset of the serving one shows any extra match
+    shared = fabric.iids[18]
+    for row in range(16):
+        fabric.instance_rows[row] = (shared, row, True)
+        run.word(lm.update_instance(row, shared, row, True))
+    run.end_group()
+    fabric.index_instances()
+    for row in range(16):
+        if row > 0:
+            fabric.instance_rows[row - 1] = (shared, row - 1, False)
+            fabric.index_instances()
+            run.word(lm.update_instance(row - 1, shared, row - 1, False), switch=True)
+        routes = [route for route in fabric.routes if route[0] == row % 12]
+        for route in rng.sample(routes, 4) + rng.sample(fabric.routes, 4):
+            run.desc(fabric.under(route[0], route[1], route[2], iid=shared))
+        run.end_group()
     return run
 
 
@@ -792,6 +814,27 @@ def reset_run(rng):
     run.reset(40, 5)
     run.end_group()
     for desc in fabric.mix(run.pipe, 100, WORKLOAD_MIX):
+        run.desc(desc)
+    run.end_group()
+
+    # resets in test mode, where the pipeline takes rst_n straight from the pin:
+    # in plain traffic, during a header stall, then a functional reset to leave
+    for delay, length, stall in ((25, 2, False), (40, 3, True)):
+        for index in range(40):
+            if stall:
+                run.desc(fabric.random_desc(), 0, 5 if index == 0 else NO_STALL, 60 if index == 0 else 0)
+            else:
+                run.desc(fabric.background())
+        run.reset(delay, length, poison, test_mode=True)
+        run.end_group()
+        for index in range(40):
+            run.desc(rng.choice(probe) if index % 2 == 0 else fabric.background())
+        run.end_group()
+    for _ in range(40):
+        run.desc(fabric.background())
+    run.reset(20, 3)
+    run.end_group()
+    for desc in fabric.mix(run.pipe, 40, WORKLOAD_MIX):
         run.desc(desc)
     run.end_group()
     return run

@@ -19,6 +19,7 @@ module lisp_pipe_tb;
   localparam int KIND_WORD = 0;
   localparam int KIND_RESET = 1;
   localparam int KIND_DISABLE = 2;
+  localparam int KIND_TEST_RESET = 3;
   localparam int FLAG_WRITE = 1;
   localparam int FLAG_DROP = 2;
   localparam int FLAG_SWITCH = 4;
@@ -171,6 +172,7 @@ module lisp_pipe_tb;
   int unsigned lost_total;
   int unsigned skipped_total;
   int unsigned resets_total;
+  int unsigned test_resets_total;
 
   longint unsigned window_first;
   realtime window_start_ns;
@@ -302,6 +304,7 @@ module lisp_pipe_tb;
     lost_total = 0;
     skipped_total = 0;
     resets_total = 0;
+    test_resets_total = 0;
     window_first = 0;
     window_start_ns = 0;
     window_end_ns = 0;
@@ -706,12 +709,17 @@ module lisp_pipe_tb;
           if (updates[next_update][196 + 1])
             drop_words_sent++;
           next_update++;
-        end else if (kind == KIND_RESET) begin
+        end else if (kind == KIND_RESET || kind == KIND_TEST_RESET) begin
           reset_left = updates[next_update][191:176];
           poison_active = updates[next_update][196 + 3];
           poison_word = updates[next_update][159:0];
           resets_total++;
           rst_n <= 1'b0;
+
+          // test_mode changes only while rst_n is low and holds until the next reset
+          test_mode <= kind == KIND_TEST_RESET;
+          if (kind == KIND_TEST_RESET)
+            test_resets_total++;
           if (poison_active) begin
             upd_valid <= 1'b1;
             upd_data <= poison_word;
@@ -750,8 +758,9 @@ module lisp_pipe_tb;
       fail($sformatf("%0d headers and %0d lost to reset for %0d descriptors", headers_total, lost_total,
                      accepted_total));
 
-    $display("cycles %0d, descriptors %0d, headers %0d, punts %0d, credits %0d, table writes %0d, resets %0d",
-             cycle, accepted_total, headers_total, punts_total, credits_total, writes_total, resets_total);
+    $display("cycles %0d, descriptors %0d, headers %0d, punts %0d, credits %0d, table writes %0d",
+             cycle, accepted_total, headers_total, punts_total, credits_total, writes_total);
+    $display("resets %0d, of which %0d in test mode", resets_total, test_resets_total);
     $display("groups whose switching write fell between accepted lookups: %0d", races_total);
     $display("FIGURE cycles %0d", cycle);
     if (clean_lookups > 0)
