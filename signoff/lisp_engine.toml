@@ -1,0 +1,66 @@
+include = "signoff/lisp_engine.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/lisp_engine/1_synth.v"
+odb = "build/lisp_engine/6_final.odb"
+gds = "build/lisp_engine/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/lisp_engine.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/lisp_engine.sdc"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "lisp_pipe"
+lef = "build/lisp_pipe/lisp_pipe.lef"
+gds = "build/lisp_pipe/6_final.gds"
+lib = { slow = "build/lisp_pipe/lisp_pipe_SS.lib", typical = "build/lisp_pipe/lisp_pipe_TT.lib", fast = "build/lisp_pipe/lisp_pipe_FF.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the chains stitched during layout"
+
+# crossings, by the register names of the flattened netlist
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "apb_rst_n"]
+modes = ["func"]
+reason = "asserted asynchronously, released through the two-flop reset synchroniser of its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["image_req_reg", "stat_req_reg"]
+reason = "configuration and status requests into clk, levels held until acknowledged"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["image_ack_reg", "stat_ack_reg", "u_core_reset_sync.stage2_reg"]
+reason = "acknowledges and the synchronised core reset into apb_clk, levels held until seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["image_hold*", "stat_addr*", "stat_data*"]
+reason = "held data of the two handshakes, captured only under the synchronised request or acknowledge"
+
+[power.macro_mw]   # SRAM power at full rate, for the power and IR analysis
+fakeram7_64x256 = 1.8
+fakeram_256x128 = 2.4
+fakeram_256x64 = 1.5
