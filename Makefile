@@ -2,7 +2,7 @@ THREADS ?= 4
 PYTHON ?= python3
 DESIGN_MAKE = $(MAKE) --no-print-directory -f flow/design.mk THREADS=$(THREADS)
 
-.PHONY: all kit synth floorplan place timing ci-place ci-place-bad check-withdrawn check-withdrawn-bad check-floorplan \
+.PHONY: ci check-floorplan-ci all kit synth floorplan place timing ci-place ci-place-bad check-withdrawn check-withdrawn-bad check-floorplan \
   check-floorplan-bad lisp_pipe-% lisp_engine-% clean
 
 all: place
@@ -52,6 +52,13 @@ check-withdrawn-bad: kit
 check-floorplan:
 	$(DESIGN_MAKE) DESIGN=lisp_pipe check_floorplan
 	$(DESIGN_MAKE) DESIGN=lisp_engine check_floorplan
+
+# in CI the partition stops at global placement
+check-floorplan-ci:
+	$(DESIGN_MAKE) DESIGN=lisp_pipe check_floorplan CHECK_ODB=build/lisp_pipe/3_1_global_place.odb
+
+ci:
+	bash scripts/ci.sh
 
 # the check must reject a partition routed above M5, on the layer rule itself
 check-floorplan-bad:

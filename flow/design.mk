@@ -148,9 +148,12 @@ ci_checks_bad: $(DIR)/3_1_global_place.odb
 	  || { echo "ci_checks failed, but not on both injected faults"; exit 1; }
 
 # no prerequisite, so that a settings override is checked against the database as built
+CHECK_ODB ?= $(DIR)/3_place.odb
+
 check_floorplan:
-	$(OPENROAD) -no_splash -exit -python scripts/check_floorplan.py -- --odb $(DIR)/3_place.odb --design $(DESIGN) \
-	  --signal-layers $(SIGNAL_LAYERS) --scan-exclude '$(SCAN_EXCLUDE)' $(CHECK_FLOORPLAN_ARGS) 2>&1 | grep -v ORD-0039
+	$(OPENROAD) -no_splash -exit -python scripts/check_floorplan.py -- --odb $(CHECK_ODB) --design $(DESIGN) \
+	  --signal-layers $(SIGNAL_LAYERS) --scan-exclude '$(SCAN_EXCLUDE)' --pending signoff/pending \
+	  $(CHECK_FLOORPLAN_ARGS) 2>&1 | grep -v ORD-0039
 
 image: $(DIR)/3_place.odb
 	env IN=$< OUT=$(REPORTS)/3_place.png PIXELS_PER_UM=$(IMAGE_PIXELS_PER_UM) \

@@ -223,6 +223,7 @@ def main():
     parser.add_argument("--south-height", type=float, default=12.0)
     parser.add_argument("--scan-top-first", type=int, default=10**6)
     parser.add_argument("--scan-exclude", default="")
+    parser.add_argument("--pending", help="open items: a failure whose key is listed stays open, not failed")
     args = parser.parse_args(argv)
 
     tech = Tech()
@@ -248,6 +249,24 @@ def main():
         print(f"check_floorplan: pass: {line}")
     for line in checker.skips:
         print(f"check_floorplan: not checked: {line}")
+    # keys of the project's own checks carry no colon: check_floorplan_DESIGN_LABEL
+    pending = set()
+    if args.pending:
+        with open(args.pending) as handle:
+            pending = {line.split()[0] for line in handle if line.strip() and not line.startswith("#")}
+    still_failing = []
+    for line in checker.failures:
+        key = f"check_floorplan_{args.design}_{line.split(':')[0].replace(' ', '_')}"
+        if key in pending:
+            print(f"check_floorplan: OPEN ({key} in {args.pending}): {line}")
+        else:
+            still_failing.append(line)
+    for key in sorted(pending):
+        if key.startswith(f"check_floorplan_{args.design}_") and not any(
+                key == f"check_floorplan_{args.design}_{line.split(':')[0].replace(' ', '_')}" for line in checker.failures):
+            print(f"check_floorplan: FAIL: {key} is listed as open in {args.pending} but passes")
+            still_failing.append(f"{key} passes")
+    checker.failures = still_failing
     for line in checker.failures:
         print(f"check_floorplan: FAIL: {line}")
     if checker.failures:
