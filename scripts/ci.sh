@@ -32,7 +32,7 @@ signoff_step() {
     step "$name" bash -c 'signoff run "$@" -j '"$jobs"' | tee /dev/stderr | tail -1 | grep -Eq "^SIGNOFF (PASS|OPEN|PARTIAL)"' _ "$@"
 }
 
-step pytest python3 -m pytest -q tests
+step model_tests python3 -m pytest -q tests/test_model.py tests/test_top_model.py
 step withdrawn_check_rejects_bad make --no-print-directory check-withdrawn-bad
 step lock signoff lock
 signoff_step pipe_function signoff/lisp_pipe.toml --only lock,design,bench,mutants --out build/signoff/ci_lisp_pipe
@@ -44,6 +44,8 @@ step floorplan_check_rejects_bad make --no-print-directory check-floorplan-bad
 signoff_step pipe_early signoff/lisp_pipe.toml --early build/lisp_pipe/3_1_global_place.odb
 step engine_synth make --no-print-directory lisp_engine-synth
 signoff_step engine_early signoff/lisp_engine.toml --early build/lisp_engine/1_synth.v
+# pass-through stages, SLVT share, four-state reset and flat timing scripts, on the netlists built above
+step own_checks python3 -m pytest -q tests/test_checks.py
 
 echo
 [ ${#failures[@]} -eq 0 ] || echo "failed steps: ${failures[*]}"

@@ -5,7 +5,7 @@ module pipe_four_state_tb;
   localparam int RESET_CYCLES = 16;
   localparam int IDLE_CYCLES = 300;
   localparam int TIMEOUT_CYCLES = 4000;
-  // the spec lets a reset take up to eight cycles to act
+  // a reset may take up to eight cycles to act
   localparam int RESET_ACTS = 8;
   localparam logic [23:0] KNOWN_IID = 24'h123456;
   localparam logic [23:0] UNKNOWN_IID = 24'h654321;

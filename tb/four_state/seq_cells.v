@@ -1,50 +1,36 @@
-// The kit's sequential models update their outputs in the active region, so in a
-// zero-delay run a flop behind a clock gate can sample data that a flop on the
-// ungated clock has already changed. These models update with non-blocking
-// assignments instead, and keep the kit's pin order and function.
-// An edge that is only possibly rising (from or to X) leaves the output as it is
-// when the captured value would not change it, and sets X otherwise.
+// the kit's sequential models update in the active region, so in a zero-delay run a flop
+// behind a clock gate can sample data that an ungated flop has already changed. these
+// models keep the kit's pins and function but update with non-blocking assignments.
+// a rise to X gives X unless the flop would keep its value.
 
 `timescale 1ns/1ps
 
-`define RISING(clock, last) ((last) === 1'b0 && (clock) === 1'b1)
-`define MAYBE_RISING(clock, last) ((last) !== 1'b1 && (clock) !== 1'b0 && !`RISING(clock, last))
+`define FLOP(name, out, captured) \
+  always @(posedge CLK) begin \
+    if (CLK === 1'b1) out <= captured; \
+    else if (out !== captured) out <= 1'bx; \
+  end
 
 `define FLOP_QN(name) \
 module name (QN, D, CLK); \
   output reg QN; \
   input D, CLK; \
-  reg last = 1'b0; \
-  always @(CLK) begin \
-    if (`RISING(CLK, last)) QN <= ~D; \
-    else if (`MAYBE_RISING(CLK, last) && QN !== ~D) QN <= 1'bx; \
-    last = CLK; \
-  end \
+  `FLOP(name, QN, ~D) \
 endmodule
 
 `define FLOP_Q(name) \
 module name (Q, D, CLK); \
   output reg Q; \
   input D, CLK; \
-  reg last = 1'b0; \
-  always @(CLK) begin \
-    if (`RISING(CLK, last)) Q <= D; \
-    else if (`MAYBE_RISING(CLK, last) && Q !== D) Q <= 1'bx; \
-    last = CLK; \
-  end \
+  `FLOP(name, Q, D) \
 endmodule
 
 `define SCAN_FLOP(name) \
 module name (QN, D, SE, SI, CLK); \
   output reg QN; \
   input D, SE, SI, CLK; \
-  reg last = 1'b0; \
   wire captured = ~(SE ? SI : D); \
-  always @(CLK) begin \
-    if (`RISING(CLK, last)) QN <= captured; \
-    else if (`MAYBE_RISING(CLK, last) && QN !== captured) QN <= 1'bx; \
-    last = CLK; \
-  end \
+  `FLOP(name, QN, captured) \
 endmodule
 
 `define CLOCK_GATE(name) \
@@ -79,21 +65,21 @@ endmodule
 `CLOCK_GATE(ICGx8DC_ASAP7_75t_L)
 
 // reset synchroniser flop
-// both controls low at once gives X, as the kit does not define that state
+// both controls low together gives X
 module DFFASRHQNx1_ASAP7_75t_L (QN, D, RESETN, SETN, CLK);
   output reg QN;
   input D, RESETN, SETN, CLK;
-  reg last = 1'b0;
-  always @(CLK or RESETN or SETN) begin
+  always @(posedge CLK or RESETN or SETN) begin
     if (RESETN === 1'b0 && SETN === 1'b0) QN <= 1'bx;
     else if (RESETN === 1'b0) QN <= 1'b1;
     else if (SETN === 1'b0) QN <= 1'b0;
     else if (RESETN !== 1'b1 && QN !== 1'b1) QN <= 1'bx;
     else if (SETN !== 1'b1 && QN !== 1'b0) QN <= 1'bx;
-    else if (RESETN === 1'b1 && SETN === 1'b1) begin
-      if (`RISING(CLK, last)) QN <= ~D;
-      else if (`MAYBE_RISING(CLK, last) && QN !== ~D) QN <= 1'bx;
+  end
+  always @(posedge CLK) begin
+    if (RESETN === 1'b1 && SETN === 1'b1) begin
+      if (CLK === 1'b1) QN <= ~D;
+      else if (QN !== ~D) QN <= 1'bx;
     end
-    last = CLK;
   end
 endmodule

@@ -1,0 +1,10 @@
+set_cmd_units -time ps -capacitance fF
+create_clock -name clk -period 500 [get_ports clk]
+set_clock_uncertainty -setup 27 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+set_input_delay -clock clk -max 100 [get_ports data_in]
+set_input_delay -clock clk -min 60 [get_ports data_in]
+set_output_delay -clock clk -max 100 [get_ports data_out]
+set_output_delay -clock clk -min 0 [get_ports data_out]
+set_load 5 [all_outputs]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

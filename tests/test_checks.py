@@ -1,0 +1,263 @@
+import os
+import subprocess
+import sys
+from pathlib import Path
+
+import pytest
+
+ROOT = Path(__file__).resolve().parent.parent
+CASES = ROOT / "tests" / "cases" / "checks"
+PIPE_NETLIST = ROOT / "build" / "lisp_pipe" / "1_synth.v"
+TOP_NETLIST = ROOT / "build" / "lisp_engine" / "1_synth.v"
+KIT_TCL = ROOT / "build" / "kit" / "kit.tcl"
+
+
+def run(command, env=None, timeout=900):
+    merged = dict(os.environ)
+    merged.update(env or {})
+    result = subprocess.run(command, cwd=ROOT, env=merged, capture_output=True, text=True, timeout=timeout)
+    return result.returncode, result.stdout + result.stderr
+
+
+def python(script, *arguments):
+    return run([sys.executable, str(ROOT / "scripts" / script), *map(str, arguments)])
+
+
+def require(path, make_target):
+    if not path.is_file():
+        pytest.fail(f"{path.relative_to(ROOT)} is missing: run 'make {make_target}' first")
+
+
+# pass-through
+
+def test_passthrough_good_hierarchical():
+    status, output = python("check_passthrough.py", CASES / "passthrough_good.v", "--width", 4)
+    assert status == 0, output
+    assert "4 bits checked, 2 stages on 4 bits, 8 flops" in output
+
+
+def test_passthrough_bad_each_fault():
+    status, output = python("check_passthrough.py", CASES / "passthrough_bad.v", "--width", 8)
+    assert status == 1, output
+    expected = [
+        "pt_out[1]: 3 flop stages",
+        "pt_out[2]: reaches u_hold_2/Y (AO22x1_ASAP7_75t_R)",
+        "pt_out[3]: reaches u_clear_3/Y (AND2x2_ASAP7_75t_R)",
+        "pt_out[4]: reaches port pt_in[5]",
+        "pt_out[5]: reaches port pt_in[4]",
+        "north_reg[6]: clock pin is not the rising edge of port clk",
+        "pt_out[7]: inverted against pt_in[7]",
+        "FAIL: 7 problems",
+    ]
+    for line in expected:
+        assert line in output, output
+    assert "pt_out[0]" not in output
+
+
+def test_passthrough_wrong_width():
+    status, output = python("check_passthrough.py", CASES / "passthrough_good.v", "--width", 8)
+    assert status == 1
+    assert "pt_out[4]: port pt_out[4] or pt_in[4] not found" in output
+
+
+def test_passthrough_missing_file():
+    status, output = python("check_passthrough.py", CASES / "no_such_netlist.v")
+    assert status == 1
+    assert "no such file" in output
+
+
+def test_passthrough_unparsed_statement(tmp_path):
+    netlist = tmp_path / "odd.v"
+    netlist.write_text((CASES / "passthrough_good.v").read_text().replace("assign pt_out = south;", "always @(posedge clk) pt_out <= south;"))
+    status, output = python("check_passthrough.py", netlist, "--width", 4)
+    assert status == 1
+    assert "unparsed statement" in output
+
+
+def test_passthrough_design_needs_block_ports():
+    require(TOP_NETLIST, "synth")
+    status, output = python("check_passthrough.py", TOP_NETLIST)
+    assert status == 1
+    assert "direction of lisp_pipe/clk is unknown" in output
+
+
+def test_passthrough_design():
+    require(TOP_NETLIST, "synth")
+    require(PIPE_NETLIST, "synth")
+    status, output = python("check_passthrough.py", TOP_NETLIST, "--ports-from", PIPE_NETLIST)
+    assert status == 0, output
+    assert "512 bits checked, 2 stages on 512 bits, 1024 flops" in output
+
+
+# slvt share
+
+def test_slvt_good_with_fill_and_hierarchy():
+    status, output = python("check_slvt.py", CASES / "slvt_good.v", "--top", "slvt_level")
+    assert status == 0, output
+    assert "3 SLVT of 10 standard cells, 30.00%" in output
+    assert "7 fill, tap and decap" in output
+
+
+def test_slvt_bad():
+    status, output = python("check_slvt.py", CASES / "slvt_bad.v", "--top", "slvt_level")
+    assert status == 1
+    assert "4 SLVT of 10 standard cells, 40.00%" in output
+    assert "FAIL: SLVT share 40.00% is above 32%" in output
+
+
+def test_slvt_unknown_master(tmp_path):
+    netlist = tmp_path / "unknown.v"
+    netlist.write_text((CASES / "slvt_good.v").read_text().replace("fakeram7_64x256 u_ram", "mystery_block u_ram"))
+    status, output = python("check_slvt.py", netlist, "--top", "slvt_level")
+    assert status == 1
+    assert "unknown master mystery_block" in output
+
+
+def test_slvt_missing_odb():
+    status, output = python("check_slvt.py", CASES / "no_such.odb")
+    assert status == 1
+    assert "no such file" in output
+
+
+def test_slvt_design_levels():
+    require(PIPE_NETLIST, "synth")
+    require(TOP_NETLIST, "synth")
+    status, output = python("check_slvt.py", PIPE_NETLIST, "--top", "lisp_pipe")
+    assert status == 0, output
+    status, output = python("check_slvt.py", TOP_NETLIST, "--top", "lisp_engine", "--macro", "lisp_pipe")
+    assert status == 0, output
+
+
+# four-state simulation
+
+def test_four_state_missing_reset(tmp_path):
+    status, output = run(["scripts/run_four_state.sh", "lisp_pipe"],
+                         env={"PIPE_NETLIST": str(CASES / "four_state_no_reset.v"), "WORK": str(tmp_path)})
+    assert status == 1, output
+    assert "punt_valid is x at cycle 8" in output
+    assert "desc_ready is x" not in output
+    assert "four_state: FAIL: lisp_pipe: a control output was X or Z" in output
+
+
+def test_four_state_missing_netlist(tmp_path):
+    status, output = run(["scripts/run_four_state.sh", "lisp_pipe"],
+                         env={"PIPE_NETLIST": str(tmp_path / "none.v"), "WORK": str(tmp_path)})
+    assert status == 1
+    assert "not found" in output
+
+
+def test_four_state_pipe_design(tmp_path):
+    require(PIPE_NETLIST, "synth")
+    status, output = run(["scripts/run_four_state.sh", "lisp_pipe"], env={"WORK": str(tmp_path)})
+    assert status == 0, output
+    assert "four_state: PASS: lisp_pipe" in output
+    assert "0 unknown values" in output
+
+
+# flat timing
+
+SPEF_HEADER = """*SPEF "IEEE 1481-1998"
+*DESIGN "{design}"
+*DATE "0"
+*VENDOR "none"
+*PROGRAM "tests/test_checks.py"
+*VERSION "0"
+*DESIGN_FLOW "PIN_CAP NONE"
+*DIVIDER /
+*DELIMITER :
+*BUS_DELIMITER [ ]
+*T_UNIT 1 PS
+*C_UNIT 1 FF
+*R_UNIT 1 OHM
+*L_UNIT 1 HENRY
+
+"""
+
+# net: driver (kind, pin), loads as (kind, pin), ohms from the driver to each load
+BLOCK_NETS = [
+    ("clk", ("P", "clk"), [("I", "first_reg:CLK"), ("I", "second_reg:CLK")], 20),
+    ("d", ("P", "d"), [("I", "first_reg:D")], 30),
+    ("first_n", ("I", "first_reg:QN"), [("I", "u_inv:A")], 40),
+    ("middle", ("I", "u_inv:Y"), [("I", "second_reg:D")], 40),
+    ("q", ("I", "second_reg:QN"), [("P", "q")], 30),
+]
+TOP_NETS = [
+    ("clk", ("P", "clk"), [("I", "u_west:clk"), ("I", "u_east:clk")], 60),
+    ("data_in", ("P", "data_in"), [("I", "u_west:d")], 80),
+    ("between", ("I", "u_west:q"), [("I", "u_repeater:A")], 200),
+    ("between_buffered", ("I", "u_repeater:Y"), [("I", "u_east:d")], 200),
+    ("data_out", ("I", "u_east:q"), [("P", "data_out")], 80),
+]
+
+
+def write_spef(path, design, ports, nets, node_ff=0.4):
+    """A star extraction of a small netlist, written at run time."""
+    lines = [SPEF_HEADER.format(design=design), "*PORTS"]
+    lines += [f"{name} {direction}" for name, direction in ports]
+    for name, driver, loads, ohms in nets:
+        nodes = [driver] + loads
+        lines += ["", f"*D_NET {name} {node_ff * len(nodes):.2f}", "*CONN"]
+        lines.append(f"*{driver[0]} {driver[1]} {'I' if driver[0] == 'P' else 'O'}")
+        lines += [f"*{kind} {pin} {'O' if kind == 'P' else 'I'}" for kind, pin in loads]
+        lines.append("*CAP")
+        lines += [f"{index + 1} {pin} {node_ff}" for index, (_, pin) in enumerate(nodes)]
+        lines.append("*RES")
+        lines += [f"{index + 1} {driver[1]} {pin} {ohms}" for index, (_, pin) in enumerate(loads)]
+        lines.append("*END")
+    path.write_text("\n".join(lines) + "\n")
+    return path
+
+
+def flat(tmp_path, top_nets=TOP_NETS, **settings):
+    top_spef = write_spef(tmp_path / "flat_top.spef", "flat_top", [("clk", "I"), ("data_in", "I"), ("data_out", "O")], top_nets)
+    block_spef = write_spef(tmp_path / "flat_block.spef", "flat_block", [("clk", "I"), ("d", "I"), ("q", "O")], BLOCK_NETS)
+    env = {
+        "TOP": "flat_top",
+        "BLOCK": "flat_block",
+        "TOP_NETLIST": str(CASES / "flat_top.v"),
+        "BLOCK_NETLIST": str(CASES / "flat_block.v"),
+        "TOP_SPEF_PATTERN": str(top_spef),
+        "BLOCK_SPEF_PATTERN": str(block_spef),
+        "SDC_FILES": str(CASES / "flat_relaxed.sdc"),
+        "WORK": str(tmp_path),
+    }
+    env.update(settings)
+    return run(["scripts/flat_timing.sh"], env=env)
+
+
+def test_flat_timing_passes(tmp_path):
+    require(KIT_TCL, "kit")
+    status, output = flat(tmp_path)
+    assert status == 0, output
+    for session in ("func SS", "func FF", "shift SS", "shift FF"):
+        assert f"flat_timing: PASS: {session}" in output
+    assert "2 copies of flat_block" in output
+
+
+def test_flat_timing_setup_violation(tmp_path):
+    require(KIT_TCL, "kit")
+    status, output = flat(tmp_path, SDC_FILES=str(CASES / "flat_tight.sdc"), MODES="func", CORNERS="SS")
+    assert status == 1, output
+    assert "func SS: setup fails" in output
+
+
+def test_flat_timing_missing_spef(tmp_path):
+    require(KIT_TCL, "kit")
+    status, output = flat(tmp_path, BLOCK_SPEF_PATTERN=str(CASES / "missing.spef"), MODES="func", CORNERS="FF")
+    assert status == 1
+    assert "missing.spef not found" in output
+
+
+def test_flat_timing_unannotated_net(tmp_path):
+    require(KIT_TCL, "kit")
+    nets = [net for net in TOP_NETS if net[0] != "between_buffered"]
+    status, output = flat(tmp_path, top_nets=nets, MODES="func", CORNERS="SS")
+    assert status == 1, output
+    assert "0 nets without parasitics and 1 partly annotated" in output
+
+
+def test_flat_timing_without_parasitics_never_passes(tmp_path):
+    require(KIT_TCL, "kit")
+    status, output = flat(tmp_path, NO_SPEF="1", MODES="func", CORNERS="FF")
+    assert status == 2, output
+    assert "INCOMPLETE: func FF" in output
