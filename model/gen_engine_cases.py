@@ -355,6 +355,40 @@ def punt_plan():
     ]
 
 
+# Cycles from the image capture that turns a bucket on to the first record
+# at it, beyond the testbench's wait. A copy of the punt run that watches the
+# buckets saw 68 to 72 for the policers and 69 for the shaper. The capture
+# moves with the phase of apb_clk, so the bounds add about one apb_clk period
+# on each side, and two for the shaper, whose start also waits for the ENABLE
+# write.
+POLICER_LEAD = (56, 84)
+SHAPER_LEAD = (50, 90)
+
+
+def started_plan():
+    """Per-pipe policers turned on from zero, one pipe at a time:
+    (interval, burst, count, spacing, wait). The testbench writes interval 0,
+    then the setting, waits wait cycles after the write completes and sends
+    count misses. The bucket saves one token a refill, below a burst that the
+    wait never reaches, so the records passed count the refills."""
+    return [
+        (40, 24, 32, 1, 400),
+        (48, 17, 32, 1, 480),
+        (36, 30, 32, 1, 360),
+        (44, 26, 32, 1, 440),
+        (52, 20, 32, 1, 520),
+        (40, 15, 32, 1, 440),
+        (56, 22, 32, 1, 560),
+        (46, 28, 32, 1, 460),
+    ]
+
+
+def started_expectation(interval, burst, count, spacing, wait):
+    arrivals = [spacing * index for index in range(count)]
+    leads = range(wait + POLICER_LEAD[0], wait + POLICER_LEAD[1] + 1)
+    return tm.started_policed_range(interval, burst, arrivals, leads)
+
+
 def policed_expectation(preload, interval, burst, count, spacing):
     arrivals = [spacing * index for index in range(count)]
     if interval == 0:
@@ -372,7 +406,14 @@ def shaper_plan():
     """Global shaper cases: (interval, burst, records, window, wait). The
     records wait in the FIFOs while the punt enable is off, the shaper is
     set and left for wait cycles, then the enable is set."""
-    return [(12, 1, 48, 240, 100), (100, 4, 48, 60, 600)]
+    return [(12, 1, 48, 240, 100), (100, 4, 48, 60, 600), (40, 30, 48, 16, 360)]
+
+
+def shaper_expectation(index, interval, burst, records, window, wait):
+    if index < 2:
+        return tm.shaped_window_range(interval, burst, records, window, [burst])
+    leads = range(wait + SHAPER_LEAD[0], wait + SHAPER_LEAD[1] + 1)
+    return tm.started_window_range(interval, burst, records, window, leads)
 
 
 def hexline(value, width):
@@ -415,10 +456,15 @@ def main():
         low, high = policed_expectation(preload, interval, burst, count, spacing)
         plan_rows.append(preload << 112 | interval << 96 | burst << 80 | count << 64
                          | spacing << 48 | low << 32 | high << 16)
+    for interval, burst, count, spacing, wait in started_plan():
+        low, high = started_expectation(interval, burst, count, spacing, wait)
+        assert high < burst, "the wait fills the bucket"
+        plan_rows.append(interval << 96 | burst << 80 | count << 64 | spacing << 48
+                         | low << 32 | high << 16 | wait)
 
     shaper_rows = []
-    for interval, burst, records, window, wait in shaper_plan():
-        low, high = tm.shaped_window_range(interval, burst, records, window, [burst])
+    for index, (interval, burst, records, window, wait) in enumerate(shaper_plan()):
+        low, high = shaper_expectation(index, interval, burst, records, window, wait)
         shaper_rows.append(interval << 112 | burst << 96 | records << 80 | window << 64
                            | wait << 48 | low << 32 | high << 16)
 
@@ -440,7 +486,7 @@ def main():
     write("pools.hex", pool_entries, 16)
     write("pool_index.hex", pool_index, 32)
     write("punt_plan.hex", plan_rows, 128)
-    assert len(plan_rows) == 16
+    assert len(plan_rows) == 24
     write("shaper_plan.hex", shaper_rows, 128)
     write("registers.hex", register_rows, 80)
 

@@ -123,17 +123,30 @@ class TokenBucket:
         return bool(take)
 
 
-def policed_count(interval, burst, arrivals, tokens, count):
-    """Records admitted by a policer from a known state. arrivals lists the
+def started_bucket(interval, burst, lead):
+    """A bucket turned on from zero (tokens and count at zero) lead cycles
+    earlier and asked nothing since."""
+    bucket = TokenBucket(interval, burst)
+    for _ in range(lead):
+        bucket.step(False)
+    return bucket
+
+
+def admitted(bucket, arrivals):
+    """Records that a policer in the given state admits. arrivals lists the
     cycles (from 0) in which a record reaches it; a record without a token is
     dropped."""
-    bucket = TokenBucket(interval, burst, tokens, count)
     pending = set(arrivals)
-    admitted = 0
+    count = 0
     for cycle in range(max(arrivals) + 1 if arrivals else 0):
         if bucket.step(cycle in pending):
-            admitted += 1
-    return admitted
+            count += 1
+    return count
+
+
+def policed_count(interval, burst, arrivals, tokens, count):
+    """Records admitted by a policer from a known token count and cycle count."""
+    return admitted(TokenBucket(interval, burst, tokens, count), arrivals)
 
 
 def policed_range(interval, burst, arrivals, tokens_options):
@@ -147,10 +160,9 @@ def policed_range(interval, burst, arrivals, tokens_options):
     return min(counts), max(counts)
 
 
-def shaped_times(interval, burst, records, tokens, count, horizon):
+def granted(bucket, records, horizon):
     """Grant cycles of the global shaper for records waiting from cycle 0 on,
     one grant a cycle at most. The shaper delays and never drops."""
-    bucket = TokenBucket(interval, burst, tokens, count)
     times = []
     for cycle in range(horizon):
         if len(times) >= records:
@@ -158,6 +170,16 @@ def shaped_times(interval, burst, records, tokens, count, horizon):
         if bucket.step(True):
             times.append(cycle)
     return times
+
+
+def shaped_times(interval, burst, records, tokens, count, horizon):
+    """Grant cycles from a known token count and cycle count."""
+    return granted(TokenBucket(interval, burst, tokens, count), records, horizon)
+
+
+def window_grants(times, window):
+    """Grants in the window cycles that start with the first grant."""
+    return sum(1 for t in times if t < times[0] + window) if times else 0
 
 
 def shaped_window_range(interval, burst, records, window, tokens_options):
@@ -168,10 +190,27 @@ def shaped_window_range(interval, burst, records, window, tokens_options):
     for tokens in tokens_options:
         for count in range(max(interval, 1)):
             times = shaped_times(interval, burst, records, tokens, count, horizon * 4)
-            if not times:
-                continue
-            first = times[0]
-            counts.append(sum(1 for t in times if t < first + window))
+            if times:
+                counts.append(window_grants(times, window))
+    return min(counts), max(counts)
+
+
+def started_policed_range(interval, burst, arrivals, leads):
+    """Least and most records admitted by a policer that was turned on from
+    zero lead cycles before the first arrival, over every lead in leads. The
+    lead is known only to within the APB crossing."""
+    counts = [admitted(started_bucket(interval, burst, lead), arrivals) for lead in leads]
+    return min(counts), max(counts)
+
+
+def started_window_range(interval, burst, records, window, leads):
+    """Least and most grants in the window that starts with the first grant,
+    for a shaper turned on from zero lead cycles before the records may go."""
+    counts = []
+    horizon = window + interval * (burst + 2) + 2
+    for lead in leads:
+        times = granted(started_bucket(interval, burst, lead), records, horizon)
+        counts.append(window_grants(times, window))
     return min(counts), max(counts)
 
 

@@ -108,8 +108,8 @@ module lisp_engine_tb;
   logic [391:0] variant_mem [0:MAX_VARIANTS-1];
   logic [15:0] pool_mem [0:MAX_POOL-1];
   logic [31:0] pool_index [0:MAX_POOLS-1];
-  logic [127:0] punt_plan [0:15];
-  logic [127:0] shaper_plan [0:1];
+  logic [127:0] punt_plan [0:23];
+  logic [127:0] shaper_plan [0:2];
   logic [79:0] register_mem [0:MAX_REGS-1];
 
   int n_load;
@@ -172,6 +172,8 @@ module lisp_engine_tb;
   int matched [NPIPE];
   int skipped [NPIPE];
   int skip_at_match [NPIPE];
+  int skip_at_first [NPIPE];
+  bit first_watch [NPIPE];
   int punts_sent;
   int upd_drops_expected;
   int max_latency;
@@ -313,6 +315,10 @@ module lisp_engine_tb;
         void'(made_q[p].pop_front());
         matched[p]++;
         skip_at_match[p] = skipped[p];
+        if (first_watch[p]) begin
+          skip_at_first[p] = skipped[p];
+          first_watch[p] = 0;
+        end
       end else begin
         void'(made_q[p].pop_front());
         skipped[p]++;
@@ -505,6 +511,8 @@ module lisp_engine_tb;
       matched[k] = 0;
       skipped[k] = 0;
       skip_at_match[k] = 0;
+      skip_at_first[k] = 0;
+      first_watch[k] = 0;
       mprev[k] = 0;
       fifo_known[k] = 0;
       clean[k] = 0;
@@ -623,6 +631,8 @@ module lisp_engine_tb;
       matched[k] = 0;
       skipped[k] = 0;
       skip_at_match[k] = 0;
+      skip_at_first[k] = 0;
+      first_watch[k] = 0;
       last_stall[k] = 0;
       mprev[k] = 0;
       fifo_known[k] = 0;
@@ -1399,10 +1409,40 @@ module lisp_engine_tb;
     end
     end
 
-    // global shaper: a rate, then a burst
+    // policers turned on from zero, one pipe at a time
+    for (int k = 0; k < NPIPE; k++) begin
+      logic [127:0] plan;
+      int low;
+      int high;
+      int got;
+      plan = punt_plan[16 + k];
+      low = int'(plan[47:32]);
+      high = int'(plan[31:16]);
+      expect_write(12'h020 + 12'(4 * k), 32'h0, 0);
+      expect_write(12'h020 + 12'(4 * k), {plan[95:80], plan[111:96]}, 0);
+      cycles(int'(plan[15:0]));
+      start_delivered[k] = delivered[k];
+      start_skip[k] = skipped[k];
+      leftover[k] = made_q[k].size();
+      first_watch[k] = 1;
+      tx_seq[k] = 8 * k + 3;
+      start_traffic(k, POOL_MISS, POOL_MISS, 1, int'(plan[63:48]), int'(plan[79:64]));
+      wait_sent(k);
+      drain_headers();
+      drain_punts(30);
+      got = delivered[k] - start_delivered[k];
+      if (got < low || got > high)
+        fail($sformatf("pipe %0d policer started from zero (interval %0d burst %0d): %0d of %0d records passed, %0d to %0d expected",
+                       k, plan[111:96], plan[95:80], got, plan[79:64], low, high));
+      if (first_watch[k] || skip_at_first[k] - start_skip[k] != leftover[k])
+        fail($sformatf("pipe %0d: the saved tokens did not pass the first record", k));
+      first_watch[k] = 0;
+    end
+
+    // global shaper: a rate, a burst, then a start from zero
     for (int k = 0; k < NPIPE; k++)
       expect_write(12'h020 + 12'(4 * k), 32'h0, 0);
-    for (int s = 0; s < 2; s++) begin
+    for (int s = 0; s < 3; s++) begin
       int interval;
       int burst;
       int window;
@@ -1819,6 +1859,61 @@ module lisp_engine_tb;
     check_counters(1);
   endtask
 
+  task automatic run_test_mode();
+    power_on();
+    load_tables();
+    write_header_fields(16'h4A4A, 8'h0B);
+
+    // resets from the pins, with traffic running
+    test_mode = 1'b1;
+    for (int k = 0; k < NPIPE; k++) begin
+      hdr_mode[k] = 1;
+      start_traffic(k, POOL_MIX, POOL_MISS, 4, 1, -1);
+    end
+    punt_mode = 1;
+    cycles(300);
+
+    // the tree registers are bypassed, so the pipes' ports are quiet after
+    // the first edge of the reset rather than the second
+    @(negedge clk);
+    #0.13;
+    fork
+      core_reset_pulse(37.3);
+      begin
+        @(negedge clk);
+        if (desc_ready !== 8'h00 || hdr_valid !== 8'h00)
+          fail($sformatf("test mode: desc_ready %h hdr_valid %h after the first edge of a core reset", desc_ready, hdr_valid));
+      end
+    join
+    expect_read(A_UDP_DPORT, 32'h4A4A, 0);
+    expect_read(A_OUTER_TTL, 32'h0B, 0);
+    wait_core_up(8'hFF);
+    cycles(300);
+    stop_traffic();
+    for (int k = 0; k < NPIPE; k++)
+      hdr_mode[k] = 0;
+    punt_mode = 0;
+    drain_headers();
+    drain_punts(40);
+    check_counters(1);
+    check_first_nonces();
+
+    // apb reset from the pin
+    cfg_begin('{dport: DPORT_DEFAULT, ttl: TTL_DEFAULT});
+    apb_rst_n = 1'b0;
+    #31.9;
+    apb_rst_n = 1'b1;
+    read_config_defaults();
+    cfg_end();
+    for (int k = 0; k < NPIPE; k++)
+      start_traffic(k, POOL_ENCAP, POOL_MISS, 3, 1, 20 + k);
+    for (int k = 0; k < NPIPE; k++)
+      wait_sent(k);
+    drain_headers();
+    drain_punts(40);
+    check_counters(0);
+  endtask
+
   // bench self-check: the header built here from a template equals the model's
   task automatic check_cases();
     cfg_t defaults;
@@ -1870,6 +1965,7 @@ module lisp_engine_tb;
       "power_up": run_power_up();
       "ordering": run_ordering();
       "stall": run_stall();
+      "test_mode": run_test_mode();
       default: fail($sformatf("unknown test %s", test));
     endcase
 

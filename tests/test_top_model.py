@@ -3,6 +3,7 @@ import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "model"))
 
+import gen_engine_cases as gen  # noqa: E402
 import top_model as tm  # noqa: E402
 
 
@@ -88,6 +89,48 @@ def test_shaper_window():
     assert tm.shaped_window_range(12, 1, 48, 240, [1]) == (20, 21)
     low, high = tm.shaped_window_range(100, 4, 48, 60, [4])
     assert (low, high) == (4, 5)
+
+
+def test_started_bucket_saves_one_token_a_refill():
+    bucket = tm.started_bucket(10, 8, 35)
+    assert (bucket.tokens, bucket.count) == (3, 5)
+    assert tm.started_bucket(10, 2, 200).tokens == 2
+    assert tm.started_bucket(0, 4, 50).tokens == 0
+
+
+def test_started_policer_passes_saved_tokens_first():
+    arrivals = list(range(12))
+    # three saved tokens, then a refill in the fifth cycle of the arrivals
+    assert tm.started_policed_range(10, 8, arrivals, [35]) == (4, 4)
+    assert tm.started_policed_range(10, 8, arrivals, range(30, 41)) == (4, 5)
+
+
+def test_started_shaper_window():
+    assert tm.started_window_range(40, 30, 48, 16, [400]) == (10, 10)
+    assert tm.started_window_range(40, 30, 48, 16, range(410, 451)) == (10, 11)
+
+
+class OddRefillBucket(tm.TokenBucket):
+    """A faulty bucket whose refill adds two tokens to an odd count."""
+
+    def step(self, request):
+        odd = self.tokens % 2 == 1
+        refill = self.interval != 0 and self.count >= self.interval - 1
+        passed = super().step(request)
+        if refill and odd and not passed and self.tokens < self.burst:
+            self.tokens += 1
+        return passed
+
+
+def test_started_plan_rejects_a_faulty_bucket():
+    for interval, burst, count, spacing, wait in gen.started_plan():
+        arrivals = [spacing * index for index in range(count)]
+        low, high = gen.started_expectation(interval, burst, count, spacing, wait)
+        for lead in range(wait + gen.POLICER_LEAD[0], wait + gen.POLICER_LEAD[1] + 1):
+            bucket = OddRefillBucket(interval, burst)
+            for _ in range(lead):
+                bucket.step(False)
+            assert tm.admitted(bucket, arrivals) > high
 
 
 def test_round_robin_order():
