@@ -62,7 +62,8 @@ ci:
 
 # the check must reject a partition routed above M5, on the layer rule itself
 check-floorplan-bad:
-	@$(DESIGN_MAKE) DESIGN=lisp_pipe check_floorplan SIGNAL_LAYERS=M2-M7 > build/check_floorplan_bad.log 2>&1 || true
+	@$(DESIGN_MAKE) DESIGN=lisp_pipe check_floorplan SIGNAL_LAYERS=M2-M7 CHECK_ODB=build/lisp_pipe/3_1_global_place.odb \
+	  > build/check_floorplan_bad.log 2>&1 || true
 	@grep 'check_floorplan: FAIL' build/check_floorplan_bad.log || true
 	@grep -q 'check_floorplan: FAIL: signal routing layers' build/check_floorplan_bad.log \
 	  || { echo "check_floorplan did not reject signals up to M7"; exit 1; }
