@@ -2,7 +2,7 @@ THREADS ?= 4
 PYTHON ?= python3
 DESIGN_MAKE = $(MAKE) --no-print-directory -f flow/design.mk THREADS=$(THREADS)
 
-.PHONY: ci check-floorplan-ci all kit synth floorplan place timing ci-place ci-place-bad check-withdrawn check-withdrawn-bad check-floorplan \
+.PHONY: ci signoff handoff check-floorplan-ci all kit synth floorplan place timing ci-place ci-place-bad check-withdrawn check-withdrawn-bad check-floorplan \
   check-floorplan-bad lisp_pipe-% lisp_engine-% clean
 
 all: place
@@ -67,6 +67,36 @@ check-floorplan-bad:
 	@grep 'check_floorplan: FAIL' build/check_floorplan_bad.log || true
 	@grep -q 'check_floorplan: FAIL: signal routing layers' build/check_floorplan_bad.log \
 	  || { echo "check_floorplan did not reject signals up to M7"; exit 1; }
+
+# every level from a clean checkout to GDS and views, then sign-off and the project's own checks;
+# it takes hours, so it runs outside CI, and each failure is the next work
+SIGNOFF_JOBS ?= 8
+signoff:
+	$(DESIGN_MAKE) DESIGN=lisp_pipe gds views final_report scan_flush
+	signoff run signoff/lisp_pipe.toml -j $(SIGNOFF_JOBS)
+	$(DESIGN_MAKE) DESIGN=lisp_engine gds views final_report
+	signoff run signoff/lisp_engine.toml -j $(SIGNOFF_JOBS)
+	$(PYTHON) scripts/check_withdrawn.py build/lisp_pipe/6_final.v --list build/kit/withdrawn.txt
+	$(PYTHON) scripts/check_withdrawn.py build/lisp_engine/6_final.v --list build/kit/withdrawn.txt
+	$(PYTHON) scripts/check_slvt.py build/lisp_pipe/6_final.odb
+	$(PYTHON) scripts/check_slvt.py --macro lisp_pipe build/lisp_engine/6_final.odb
+	$(PYTHON) scripts/check_passthrough.py build/lisp_engine/6_final.v --ports-from build/lisp_pipe/6_final.v
+	PIPE_NETLIST=build/lisp_pipe/6_final.v TOP_NETLIST=build/lisp_engine/6_final.v bash scripts/run_four_state.sh all
+	bash scripts/flat_timing.sh
+
+# hand-off views for chip integration: GDS, LEF, Liberty per corner, netlist, SPEF, SDC and pin order
+HANDOFF := build/handoff
+handoff:
+	$(DESIGN_MAKE) DESIGN=lisp_pipe gds views
+	$(DESIGN_MAKE) DESIGN=lisp_engine gds views
+	for level in lisp_pipe lisp_engine; do \
+	  mkdir -p $(HANDOFF)/$$level; \
+	  cp build/$$level/6_final.gds build/$$level/6_final.v build/$$level/6_final.spef build/$$level/$$level.lef \
+	    build/$$level/$${level}_SS.lib build/$$level/$${level}_TT.lib build/$$level/$${level}_FF.lib \
+	    flow/sdc/$$level.sdc $(HANDOFF)/$$level/; \
+	  $(OPENROAD) -no_splash -exit -python scripts/pin_order.py -- build/$$level/6_final.odb \
+	    > $(HANDOFF)/$$level/pin_order.txt; \
+	done
 
 clean:
 	rm -rf build/kit build/lisp_pipe build/lisp_engine

@@ -794,9 +794,5 @@ Open points
 
 * The partition's port budgets rest on estimated wire and buffer delays until
   the top is placed and routed.
-* The reset tree's register stages add to the delay of a core reset at the
-  pipes' ports. Interface, Clocks, resets and transfers states the delay of the
-  synchroniser alone, and the two must be reconciled before the benches check
-  reset timing to the cycle.
 * The outline, the channel widths and the cell area are estimates until RTL
   freeze.
