@@ -424,9 +424,10 @@ the FIFOs to the CPU port, one record a cycle at most. It keeps a pointer, zero
 after a core reset, and serves the first non-empty FIFO at or after the pointer
 in cyclic order, then moves the pointer past the FIFO that it served. A grant
 needs a token in the global shaper, the punt enable bit set and room in the CPU
-port's output register. The global shaper never drops a record. Records of one
-pipe reach the CPU port in the order of their lookups. The CPU port holds a
-record until ``punt_ready``.
+port's two-entry output queue, whose state alone decides the room, so
+``punt_ready`` never reaches the arbiter. The global shaper never drops a
+record. Records of one pipe reach the CPU port in the order of their lookups.
+The CPU port holds a record until ``punt_ready``.
 
 Token buckets. Each bucket has an interval ``I`` and a burst ``B`` from its
 register, a token count ``T`` and a cycle count ``C``, both zero after a core

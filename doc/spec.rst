@@ -264,7 +264,7 @@ reset cannot leave a credit behind.
 Punt path. Each pipe's punt record has no ready. It returns north through the
 trunk registers into the pipe's eight-entry FIFO in the north region, past the
 pipe's policer. The arbiter, the global shaper and the CPU port's output
-register sit beside the FIFOs. Their rules are in Interface, Punt path.
+queue sit beside the FIFOs. Their rules are in Interface, Punt path.
 
 APB and crossings. The APB3 register block is the only logic on ``apb_clk``.
 The configuration registers cross to ``clk`` as one image, by a request and

@@ -29,6 +29,11 @@ set slang_args [list -D SYNTHESIS --top $design --ignore-assertions --no-implici
 foreach module $::env(BLACKBOXES) {
   lappend slang_args --blackboxed-module $module
 }
+# keep_hierarchy modules hold registers that must not be merged, such as the top's reset stages in each channel;
+# read_slang keeps module boundaries only on request, and synth -flatten then keeps just those modules
+if {[info exists ::env(SLANG_KEEP_HIERARCHY)] && $::env(SLANG_KEEP_HIERARCHY) ne ""} {
+  lappend slang_args --keep-hierarchy
+}
 read_slang {*}$slang_args {*}$::env(RTL_FILES)
 hierarchy -check -top $design
 

@@ -66,6 +66,7 @@ module punt_path
   logic                   room;
   logic                   shaper_request;
   logic                   fire;
+  logic                   spare_valid;
 
   assign from_pointer = occupied & (8'hFF << pointer);
   assign candidates = (from_pointer != 8'd0) ? from_pointer : occupied;
@@ -80,8 +81,9 @@ module punt_path
     end
   end
 
-  // global shaper, which delays a grant and never drops
-  assign room = !punt_valid || punt_ready;
+  // global shaper, which delays a grant and never drops.
+  // room comes from the output queue's own state, so punt_ready never reaches the arbiter
+  assign room = !spare_valid;
   assign shaper_request = (occupied != 8'd0) && punt_enable && room;
 
   token_bucket u_shaper (
@@ -102,22 +104,39 @@ module punt_path
     end
   end
 
-  // cpu port
+  // cpu port, a two-entry queue: the output register and a spare behind it
   logic [PUNT_KEEP_W-1:0] out_record;
+  logic [PUNT_KEEP_W-1:0] spare_record;
+  logic                   take;
+
+  assign take = punt_valid && punt_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       punt_valid <= 1'b0;
-    end else if (fire) begin
-      punt_valid <= 1'b1;
-    end else if (punt_ready) begin
-      punt_valid <= 1'b0;
+      spare_valid <= 1'b0;
+    end else begin
+      if (take) begin
+        punt_valid <= spare_valid || fire;
+        spare_valid <= 1'b0;
+      end else if (fire) begin
+        punt_valid <= 1'b1;
+        spare_valid <= punt_valid;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (fire) begin
+    if (take) begin
+      out_record <= spare_valid ? spare_record : granted_record;
+    end else if (fire && !punt_valid) begin
       out_record <= granted_record;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fire && punt_valid && !take) begin
+      spare_record <= granted_record;
     end
   end
 
