@@ -44,6 +44,7 @@ $(KIT_DIR)/kit.tcl: $(KIT_DIR)/kit.hash
 
 # synthesis
 SYNTH_VARS := DESIGN CLOCK_PERIOD_PS RTL_FILES BLACKBOXES SYNTH_MACRO_LIBS
+SYNTH_VARS += $(if $(SLANG_KEEP_HIERARCHY),SLANG_KEEP_HIERARCHY)
 SYNTH_MACRO_LIBS = $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
 MACRO_LIBS = $(SYNTH_MACRO_LIBS) $(BLOCK_LIBS)
 
@@ -75,26 +76,28 @@ $(DIR)/2_floorplan.odb: $(DIR)/2_floorplan.hash
 	  || (tail -30 $(LOGS)/2_floorplan.log; exit 1)
 
 # placement
+GLOBAL_PLACE_TCL ?= flow/global_place.tcl
+DETAIL_PLACE_TCL ?= flow/place.tcl
 PLACE_VARS := DESIGN SDC_FILES MACRO_LEFS MACRO_LIBS PLACE_DENSITY SIGNAL_LAYERS CLOCK_LAYERS $(PLACE_SETTINGS)
 
 $(DIR)/3_1_global_place.hash: $(DIR)/2_floorplan.odb FORCE
-	@$(STAMP) $@ --files $(DIR)/2_floorplan.odb flow/global_place.tcl flow/load.tcl flow/load_timing.tcl $(SDC_FILES) \
+	@$(STAMP) $@ --files $(DIR)/2_floorplan.odb $(GLOBAL_PLACE_TCL) $(PLACE_HOOKS) flow/load.tcl flow/load_timing.tcl $(SDC_FILES) \
 	  /opt/signoff/sdc.tcl --vars $(call settings,$(PLACE_VARS))
 
 $(DIR)/3_1_global_place.odb: $(DIR)/3_1_global_place.hash
 	env $(call settings,$(PLACE_VARS)) KIT_TCL=$(KIT_DIR)/kit.tcl PLATFORM_DIR=$(PLATFORM_DIR) \
 	  IN=$(DIR)/2_floorplan.odb OUT=$@ REPORT_DIR=$(REPORTS) \
-	  $(OPENROAD_RUN) flow/global_place.tcl > $(LOGS)/3_1_global_place.log 2>&1 \
+	  $(OPENROAD_RUN) $(GLOBAL_PLACE_TCL) > $(LOGS)/3_1_global_place.log 2>&1 \
 	  || (tail -30 $(LOGS)/3_1_global_place.log; exit 1)
 
 $(DIR)/3_place.hash: $(DIR)/3_1_global_place.odb FORCE
-	@$(STAMP) $@ --files $(DIR)/3_1_global_place.odb flow/place.tcl flow/load.tcl flow/load_timing.tcl $(SDC_FILES) \
+	@$(STAMP) $@ --files $(DIR)/3_1_global_place.odb $(DETAIL_PLACE_TCL) $(PLACE_HOOKS) flow/load.tcl flow/load_timing.tcl $(SDC_FILES) \
 	  /opt/signoff/sdc.tcl --vars $(call settings,$(PLACE_VARS))
 
 $(DIR)/3_place.odb: $(DIR)/3_place.hash
 	env $(call settings,$(PLACE_VARS)) KIT_TCL=$(KIT_DIR)/kit.tcl PLATFORM_DIR=$(PLATFORM_DIR) \
 	  IN=$(DIR)/3_1_global_place.odb OUT=$@ REPORT_DIR=$(REPORTS) \
-	  $(OPENROAD_RUN) flow/place.tcl > $(LOGS)/3_place.log 2>&1 \
+	  $(OPENROAD_RUN) $(DETAIL_PLACE_TCL) > $(LOGS)/3_place.log 2>&1 \
 	  || (tail -30 $(LOGS)/3_place.log; exit 1)
 
 # timing at placement
@@ -158,3 +161,141 @@ check_floorplan:
 image: $(DIR)/3_place.odb
 	env IN=$< OUT=$(REPORTS)/3_place.png PIXELS_PER_UM=$(IMAGE_PIXELS_PER_UM) \
 	  $(OPENROAD) -no_splash -exit -python flow/layout_image.py 2>&1 | grep -v ORD-0039
+
+# scan chains stitched by location, with the netlist for the flush simulation
+SCAN_VARS := DESIGN SCAN_CHAINS SCAN_CHAIN_MAX SCAN_COLUMN
+.PHONY: scan scan_flush scan_flush_bad
+
+scan: $(DIR)/3_3_scan.odb
+
+$(DIR)/3_3_scan.hash: $(DIR)/3_place.odb FORCE
+	@$(STAMP) $@ --files $(DIR)/3_place.odb flow/scan_stitch.py flow/floorplan_common.py --vars $(call settings,$(SCAN_VARS))
+
+$(DIR)/3_3_scan.odb: $(DIR)/3_3_scan.hash
+	env $(call settings,$(SCAN_VARS)) IN=$(DIR)/3_place.odb OUT=$@ NETLIST=$(DIR)/3_3_scan.v REPORT_DIR=$(REPORTS) \
+	  $(OPENROAD) -no_splash -exit -threads $(THREADS) -python flow/scan_stitch.py > $(LOGS)/3_3_scan.log 2>&1 \
+	  || (tail -30 $(LOGS)/3_3_scan.log; exit 1)
+
+scan_flush: $(DIR)/3_3_scan.odb
+	scripts/scan_flush.sh $(DIR)/3_3_scan.v $(REPORTS)/3_3_scan_chains.txt $(DIR)/scan_flush
+
+# a chain broken in a copy of the netlist must fail the flush
+scan_flush_bad: $(DIR)/3_3_scan.odb
+	scripts/scan_flush.sh --break $(DIR)/3_3_scan.v $(REPORTS)/3_3_scan_chains.txt $(DIR)/scan_flush_bad
+
+# clock tree, then setup and hold repair at the slow and fast corners against the built tree
+CTS_VARS := DESIGN SDC_FILES MACRO_LEFS MACRO_LIBS SIGNAL_LAYERS CLOCK_LAYERS CORNERS CTS_BUFFERS CTS_ROOT_BUFFER CTS_GATE_CELL SRAM_CLOCK_LEAD \
+  CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT
+.PHONY: cts clock_report
+
+cts: $(DIR)/4_cts.odb
+	$(MAKE) --no-print-directory -f flow/design.mk clock_report CLOCK_STAGE=4_cts CLOCK_PARASITICS=placement
+
+$(DIR)/4_1_cts.hash: $(DIR)/3_3_scan.odb FORCE
+	@$(STAMP) $@ --files $(DIR)/3_3_scan.odb flow/cts.tcl flow/sram_lead.tcl flow/load_timing.tcl $(SDC_FILES) /opt/signoff/sdc.tcl \
+	  --vars $(call settings,$(CTS_VARS))
+
+$(DIR)/4_1_cts.odb: $(DIR)/4_1_cts.hash
+	env $(call settings,$(CTS_VARS)) KIT_TCL=$(KIT_DIR)/kit.tcl PLATFORM_DIR=$(PLATFORM_DIR) CORNER=SS \
+	  IN=$(DIR)/3_3_scan.odb OUT=$@ REPORT_DIR=$(REPORTS) \
+	  $(OPENROAD_RUN) flow/cts.tcl > $(LOGS)/4_1_cts.log 2>&1 \
+	  || (tail -30 $(LOGS)/4_1_cts.log; exit 1)
+
+$(DIR)/4_cts.hash: $(DIR)/4_1_cts.odb FORCE
+	@$(STAMP) $@ --files $(DIR)/4_1_cts.odb flow/cts_repair.tcl flow/load_corners.tcl $(SDC_FILES) /opt/signoff/sdc.tcl \
+	  --vars $(call settings,$(CTS_VARS))
+
+$(DIR)/4_cts.odb: $(DIR)/4_cts.hash
+	env $(call settings,$(CTS_VARS)) KIT_TCL=$(KIT_DIR)/kit.tcl PLATFORM_DIR=$(PLATFORM_DIR) \
+	  IN=$(DIR)/4_1_cts.odb OUT=$@ REPORT_DIR=$(REPORTS) \
+	  $(OPENROAD_RUN) flow/cts_repair.tcl > $(LOGS)/4_cts.log 2>&1 \
+	  || (tail -30 $(LOGS)/4_cts.log; exit 1)
+
+# latency, skew and SRAM lead, one corner a session
+CLOCK_STAGE ?= 4_cts
+CLOCK_PARASITICS ?= placement
+clock_report:
+	rm -f $(REPORTS)/$(CLOCK_STAGE)_clock.txt
+	for corner in $(ABSTRACT_CORNERS); do \
+	  env $(call settings,SDC_FILES MACRO_LIBS) KIT_TCL=$(KIT_DIR)/kit.tcl PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$$corner \
+	    IN=$(DIR)/$(CLOCK_STAGE).odb PARASITICS=$(subst CORNER,$$corner,$(CLOCK_PARASITICS)) \
+	    $(OPENROAD_RUN) scripts/clock_report.tcl > $(LOGS)/$(CLOCK_STAGE)_clock_$$corner.log 2>&1 \
+	    || { tail -30 $(LOGS)/$(CLOCK_STAGE)_clock_$$corner.log; exit 1; }; \
+	  grep -A200 '^corner ' $(LOGS)/$(CLOCK_STAGE)_clock_$$corner.log | grep -v '^\[' >> $(REPORTS)/$(CLOCK_STAGE)_clock.txt; \
+	done
+	cat $(REPORTS)/$(CLOCK_STAGE)_clock.txt
+
+# global route with repair, then detailed route
+GRT_VARS := $(CTS_VARS) ROUTING_ADJUSTMENT
+ROUTE_VARS := DESIGN SIGNAL_LAYERS CLOCK_LAYERS
+FINISH_VARS := DESIGN FILL_CELLS
+.PHONY: global_route route final gds views final_report
+
+global_route: $(DIR)/5_1_grt.odb
+route: $(DIR)/5_route.odb
+final: $(DIR)/6_final.odb
+gds: $(DIR)/6_final.gds
+views: $(DIR)/6_views.done
+
+$(DIR)/5_1_grt.hash: $(DIR)/4_cts.odb FORCE
+	@$(STAMP) $@ --files $(DIR)/4_cts.odb flow/global_route.tcl flow/load_corners.tcl $(SDC_FILES) /opt/signoff/sdc.tcl \
+	  --vars $(call settings,$(GRT_VARS))
+
+$(DIR)/5_1_grt.odb: $(DIR)/5_1_grt.hash
+	env $(call settings,$(GRT_VARS)) KIT_TCL=$(KIT_DIR)/kit.tcl PLATFORM_DIR=$(PLATFORM_DIR) \
+	  IN=$(DIR)/4_cts.odb OUT=$@ REPORT_DIR=$(REPORTS) \
+	  $(OPENROAD_RUN) flow/global_route.tcl > $(LOGS)/5_1_grt.log 2>&1 \
+	  || (tail -30 $(LOGS)/5_1_grt.log; exit 1)
+
+$(DIR)/5_route.hash: $(DIR)/5_1_grt.odb FORCE
+	@$(STAMP) $@ --files $(DIR)/5_1_grt.odb flow/route.tcl --vars $(call settings,$(ROUTE_VARS))
+
+$(DIR)/5_route.odb: $(DIR)/5_route.hash
+	env $(call settings,$(ROUTE_VARS)) IN=$(DIR)/5_1_grt.odb OUT=$@ REPORT_DIR=$(REPORTS) \
+	  $(OPENROAD_RUN) flow/route.tcl > $(LOGS)/5_route.log 2>&1 \
+	  || (tail -30 $(LOGS)/5_route.log; exit 1)
+
+# fill, then the database, DEF and netlist that sign-off reads
+$(DIR)/6_final.hash: $(DIR)/5_route.odb FORCE
+	@$(STAMP) $@ --files $(DIR)/5_route.odb flow/finish.tcl --vars $(call settings,$(FINISH_VARS))
+
+$(DIR)/6_final.odb: $(DIR)/6_final.hash
+	env $(call settings,$(FINISH_VARS)) IN=$(DIR)/5_route.odb OUT=$@ OUT_DEF=$(DIR)/6_final.def \
+	  OUT_NETLIST=$(DIR)/6_final.v $(OPENROAD_RUN) flow/finish.tcl > $(LOGS)/6_final.log 2>&1 \
+	  || (tail -30 $(LOGS)/6_final.log; exit 1)
+
+# GDS by KLayout, cells kept as instances
+GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+  $(MACRO_LEFS)
+GDS_CELLS = $(foreach flavour,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+
+$(DIR)/6_final.gds: $(DIR)/6_final.odb flow/gds.py
+	klayout -b -r flow/gds.py -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(abspath $(GDS_LEFS))" \
+	  -rd def_file=$(DIR)/6_final.def -rd gds="$(GDS_CELLS)" -rd top=$(DESIGN) -rd empty='$(GDS_EMPTY)' -rd out=$@ \
+	  > $(LOGS)/6_gds.log 2>&1 || (tail -30 $(LOGS)/6_gds.log; exit 1)
+	grep '^gds:' $(LOGS)/6_gds.log | tail -3
+
+# one extraction for every corner, since the kit has one set of rules
+$(DIR)/6_final.spef: $(DIR)/6_final.odb flow/extract.tcl
+	env $(call settings,MACRO_LIBS) KIT_TCL=$(KIT_DIR)/kit.tcl PLATFORM_DIR=$(PLATFORM_DIR) IN=$< OUT=$@ \
+	  $(OPENROAD_RUN) flow/extract.tcl > $(LOGS)/6_extract.log 2>&1 || (tail -30 $(LOGS)/6_extract.log; exit 1)
+
+final_report: $(DIR)/6_final.spef
+	for corner in $(ABSTRACT_CORNERS); do \
+	  env $(call settings,SDC_FILES MACRO_LIBS) KIT_TCL=$(KIT_DIR)/kit.tcl PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$$corner \
+	    IN=$(DIR)/6_final.odb SPEF=$< OUT=$(REPORTS)/6_final_timing_$$corner.rpt \
+	    $(OPENROAD_RUN) flow/final_report.tcl > $(LOGS)/6_report_$$corner.log 2>&1 \
+	    || { tail -30 $(LOGS)/6_report_$$corner.log; exit 1; }; \
+	  head -5 $(REPORTS)/6_final_timing_$$corner.rpt; \
+	done
+	$(MAKE) --no-print-directory -f flow/design.mk clock_report CLOCK_STAGE=6_final CLOCK_PARASITICS=$<
+
+# partition views from the routed block, one corner a session; they replace the placement estimates
+$(DIR)/6_views.done: $(DIR)/6_final.spef flow/views.tcl $(SDC_FILES)
+	for corner in $(ABSTRACT_CORNERS); do \
+	  env $(call settings,DESIGN SDC_FILES MACRO_LIBS) KIT_TCL=$(KIT_DIR)/kit.tcl PLATFORM_DIR=$(PLATFORM_DIR) \
+	    IN=$(DIR)/6_final.odb SPEF=$< CORNER=$$corner OUT_DIR=$(DIR) \
+	    $(OPENROAD_RUN) flow/views.tcl > $(LOGS)/6_views_$$corner.log 2>&1 \
+	    || { tail -30 $(LOGS)/6_views_$$corner.log; exit 1; }; \
+	done
+	touch $@

@@ -2,6 +2,8 @@
 # the partition is a black box here and comes in as its placed abstract
 RTL_FILES = rtl/lisp_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/pipe/*.sv)) $(sort $(wildcard rtl/top/*.sv))
 BLACKBOXES = lisp_pipe
+# the channel reset stages are equal registers, which synthesis would merge into one
+SLANG_KEEP_HIERARCHY = 1
 MACRO_NAMES = fakeram7_64x256 fakeram_256x128 fakeram_256x64
 BLOCK_DIR = $(BUILD)/lisp_pipe
 BLOCK_LEFS = $(BLOCK_DIR)/lisp_pipe.lef
@@ -27,11 +29,17 @@ SOUTH_REGION = 12
 CHANNEL = 10
 EDGE_STRIP = 5
 MACRO_HALO = 1.0
-FLOORPLAN_SETTINGS = PIPES NORTH_REGION SOUTH_REGION CHANNEL EDGE_STRIP MACRO_HALO
+# fences for the north and south regions and for the channels that hold register slices
+TOP_FENCES = 1
+FLOORPLAN_SETTINGS = PIPES NORTH_REGION SOUTH_REGION CHANNEL EDGE_STRIP MACRO_HALO TOP_FENCES
 
 # placement
+# the north region holds 62% of its area in cells before repair, and the placer raises its density to 0.82 (GPL-0302)
 SDC_FILES = flow/sdc/lisp_engine.sdc
-PLACE_DENSITY = 0.55
+GLOBAL_PLACE_TCL = flow/top_global_place.tcl
+DETAIL_PLACE_TCL = flow/top_place.tcl
+PLACE_HOOKS = flow/top_fences.tcl
+PLACE_DENSITY = 0.75
 SIGNAL_LAYERS = M2-M7
 CLOCK_LAYERS = M4-M7
 PLACE_SETTINGS =

@@ -1,7 +1,14 @@
+import collections
 import os
 import re
+import sys
 
-from floorplan_common import distribute_pins, dbu, place_macro, ports
+import odb
+
+from floorplan_common import distribute_pins, dbu, microns, place_macro, ports
+
+# logic fans out no further than this in the slices; larger nets are resets, enables and test pins
+SLICE_FANOUT = 32
 
 
 def setting(name):
@@ -66,6 +73,251 @@ def place_pins(block, spans):
     distribute_pins(block, south, "south", "M5", die.xMin() + margin, die.xMax() - margin, depth)
 
 
+def is_register(inst):
+    return inst.getMaster().isSequential()
+
+
+def is_repeater(inst):
+    return re.match(r"^(BUF|INV|HB)", inst.getMaster().getName()) is not None
+
+
+def driver(net):
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal():
+            return iterm
+    return None
+
+
+def output_nets(inst):
+    return [iterm.getNet() for iterm in inst.getITerms() if iterm.isOutputSignal() and iterm.getNet() is not None]
+
+
+def input_nets(inst):
+    return [iterm.getNet() for iterm in inst.getITerms() if iterm.isInputSignal() and iterm.getNet() is not None]
+
+
+class Fanout:
+    """Loads of a net counted through its buffer tree, so that a buffered reset or enable is seen whole."""
+
+    def __init__(self):
+        self.cache = {}
+
+    def root(self, net):
+        source = driver(net)
+        while source is not None and is_repeater(source.getInst()):
+            nets = input_nets(source.getInst())
+            if not nets:
+                break
+            net = nets[0]
+            source = driver(net)
+        return net
+
+    def leaves(self, net):
+        count, stack = 0, [net]
+        while stack:
+            for iterm in stack.pop().getITerms():
+                if not iterm.isInputSignal():
+                    continue
+                if is_repeater(iterm.getInst()):
+                    stack.extend(output_nets(iterm.getInst()))
+                else:
+                    count += 1
+        return count
+
+    def wide(self, net):
+        root = self.root(net)
+        if root.getId() not in self.cache:
+            self.cache[root.getId()] = self.leaves(root)
+        return self.cache[root.getId()] > SLICE_FANOUT
+
+
+def registers_after(nets, fanout):
+    """Registers whose D is reached from the nets through logic."""
+    found, seen, stack = set(), set(), [net for net in nets if net is not None]
+    while stack:
+        net = stack.pop()
+        if net.getId() in seen or net.getSigType() != "SIGNAL" or fanout.wide(net):
+            continue
+        seen.add(net.getId())
+        for iterm in net.getITerms():
+            if not iterm.isInputSignal():
+                continue
+            inst = iterm.getInst()
+            if inst.getMaster().isBlock():
+                continue
+            if is_register(inst):
+                if iterm.getMTerm().getName() == "D":
+                    found.add(inst)
+                continue
+            stack.extend(output_nets(inst))
+    return found
+
+
+def registers_before(nets, fanout):
+    """Registers that drive the nets through logic."""
+    found, seen, stack = set(), set(), [net for net in nets if net is not None]
+    while stack:
+        net = stack.pop()
+        if net.getId() in seen or net.getSigType() != "SIGNAL" or fanout.wide(net):
+            continue
+        seen.add(net.getId())
+        source = driver(net)
+        if source is None or source.getInst().getMaster().isBlock():
+            continue
+        inst = source.getInst()
+        if is_register(inst):
+            found.add(inst)
+            continue
+        stack.extend(input_nets(inst))
+    return found
+
+
+def home_of_registers(block, pipes):
+    """Logical channel (1 to 3) or "south" for each register that the trunk places outside the north region.
+
+    Pipe k is served from logical channel k/2. Walking from its pins, the n-th register stage of the punt and
+    event returns and of the broadcast and enable feeds lies in logical channel k/2 - n + 1, and later stages are
+    in the north region. Buffered resets and enables are not walked. A register claimed by two channels stays north.
+    """
+    fanout = Fanout()
+    votes = collections.defaultdict(set)
+    for k, pipe in enumerate(pipes):
+        returns = [iterm.getNet() for iterm in pipe.getITerms() if iterm.isOutputSignal()
+                   and re.match(r"^(punt_|stat_|upd_credit)", iterm.getMTerm().getName())]
+        feeds = [iterm.getNet() for iterm in pipe.getITerms() if iterm.isInputSignal()
+                 and re.match(r"^(upd_|cfg_)", iterm.getMTerm().getName())]
+        for frontier, walk in ((returns, registers_after), (feeds, registers_before)):
+            channel = k // 2
+            while channel >= 1 and frontier:
+                found = walk(frontier, fanout)
+                for inst in found:
+                    votes[inst.getName()].add(channel)
+                if walk is registers_after:
+                    frontier = [net for inst in found for net in output_nets(inst)]
+                else:
+                    frontier = [inst.findITerm("D").getNet() for inst in found]
+                channel -= 1
+
+    home = {name: next(iter(channels)) for name, channels in votes.items() if len(channels) == 1}
+    outputs = [bterm.getNet() for bterm in block.getBTerms() if bterm.getName().startswith("pt_out[")]
+    for inst in registers_before(outputs, fanout):
+        home[inst.getName()] = "south"
+    return home
+
+
+def home_of_logic(block, pipes, home):
+    """A gate goes where every register, pin and port that it feeds lies."""
+    fanout = Fanout()
+    pipe_home = {pipe.getName(): k // 2 or "north" for k, pipe in enumerate(pipes)}
+    starts = [iterm.getNet() for k, pipe in enumerate(pipes) if k >= 2 for iterm in pipe.getITerms()
+              if iterm.isInputSignal() and iterm.getNet() is not None]
+    starts += [net for name in home for net in input_nets(block.findInst(name))]
+    starts += [bterm.getNet() for bterm in block.getBTerms() if bterm.getName().startswith("pt_out[")]
+
+    candidates, seen, stack = set(), set(), starts
+    while stack:
+        net = stack.pop()
+        if net.getId() in seen or net.getSigType() != "SIGNAL":
+            continue
+        seen.add(net.getId())
+        source = driver(net)
+        if source is None:
+            continue
+        inst = source.getInst()
+        if inst.getMaster().isBlock() or is_register(inst):
+            continue
+        candidates.add(inst.getName())
+        stack.extend(input_nets(inst))
+
+    places = {}
+
+    def place_of(inst):
+        name = inst.getName()
+        if name in places:
+            return places[name]
+        places[name] = "open"
+        found = set()
+        for net in output_nets(inst):
+            for bterm in net.getBTerms():
+                found.add("south" if bterm.getName().startswith("pt_out[") else "north")
+            for iterm in net.getITerms():
+                load = iterm.getInst()
+                if not iterm.isInputSignal() or load == inst:
+                    continue
+                if load.getMaster().isBlock():
+                    found.add(pipe_home[load.getName()])
+                elif is_register(load):
+                    found.add(home.get(load.getName(), "north"))
+                elif load.getName() in candidates:
+                    found.add(place_of(load))
+                else:
+                    found.add("north")
+        found.discard("open")
+        if len(found) == 1:
+            places[name] = found.pop()
+        elif "north" in found or not found:
+            places[name] = "north"
+        else:
+            # a gate that feeds two channels drives the long wire, so it stays beside its own register
+            sources = {home.get(source.getName(), "north") for source in registers_before(input_nets(inst), fanout)}
+            places[name] = sources.pop() if len(sources) == 1 else None
+        return places[name]
+
+    sys.setrecursionlimit(100000)
+    free = 0
+    for name in candidates:
+        place = place_of(block.findInst(name))
+        if place != "north":
+            home[name] = place
+            free += place is None
+    return free
+
+
+def fence(block, name, box):
+    region = odb.dbRegion_create(block, name)
+    region.setRegionType("EXCLUSIVE")
+    odb.dbBox_create(region, *box)
+    return odb.dbGroup_create(region, name)
+
+
+def build_regions(block, pipes):
+    """Fence the north and south regions and the channels that hold register slices."""
+    core = block.getCoreArea()
+    boxes = [pipe.getBBox() for pipe in pipes]
+    regions = {"north": (core.xMin(), boxes[0].yMax(), core.xMax(), core.yMax()),
+               "south": (core.xMin(), core.yMin(), core.xMax(), boxes[-1].yMin())}
+    # logical channel j sits above pipe 2j
+    for channel in range(1, len(pipes) // 2):
+        regions[channel] = (core.xMin(), boxes[2 * channel].yMax(), core.xMax(), boxes[2 * channel - 1].yMin())
+    groups = {place: fence(block, "north" if place == "north" else "south" if place == "south"
+                           else f"channel_{2 * place - 1}", box) for place, box in regions.items()}
+
+    home = home_of_registers(block, pipes)
+    free = home_of_logic(block, pipes, home)
+    area = collections.Counter()
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.isBlock() or master.getType() != "CORE":
+            continue
+        place = home.get(inst.getName(), "north")
+        if place is None:
+            area["free"] += master.getWidth() * master.getHeight()
+            continue
+        groups[place].addInst(inst)
+        area[place] += master.getWidth() * master.getHeight()
+
+    scale = block.getDbUnitsPerMicron() ** 2
+    for place, (x1, y1, x2, y2) in regions.items():
+        name = groups[place].getName()
+        print(f"floorplan: region {name} {microns(block, x2 - x1):.1f} x {microns(block, y2 - y1):.1f} um, "
+              f"{len(groups[place].getInsts())} cells, {area[place] / scale:.1f} um2, "
+              f"{100 * area[place] / ((x2 - x1) * (y2 - y1)):.1f}% of its area")
+    print(f"floorplan: {free} gates without a single region are left free, {area['free'] / scale:.1f} um2")
+
+
 def build(design, block, site_width):
     spans = place_partitions(block, site_width)
     place_pins(block, spans)
+    if os.environ.get("TOP_FENCES") == "1":
+        pipes = sorted((inst for inst in block.getInsts() if inst.getMaster().getName() == "lisp_pipe"), key=pipe_index)
+        build_regions(block, pipes)

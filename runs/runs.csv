@@ -9,3 +9,13 @@ lisp_pipe_scan_enable,lisp_pipe,place,-721.0,-1004158.9,-7.5,,not run,18725,"sca
 lisp_pipe_scan_enable,lisp_pipe,place,111.6,0.0,-7.5,0.099,not run,18675,"fanout limit 24"
 lisp_pipe_place,lisp_pipe,place,88.9,0.0,-7.5,0.099,not run,18698,"present flow and RTL; utilization 50.7% of the core"
 lisp_engine_floorplan,lisp_engine,global_place,,,,0.766,not run,,"did not converge in 1200 iterations; stopped"
+lisp_pipe_scan,lisp_pipe,scan,,,,,not run,,"16 chains of 350 to 351 flops; flush passed on all 16, broken chain rejected"
+lisp_pipe_cts,lisp_pipe,cts,42.8,0.0,-279.1,,not run,,"first tree, before repair; skew 300 ps SS, SRAM lead -268 ps SS; hold repair stopped at RSZ-0060"
+lisp_pipe_cts,lisp_pipe,cts,57.3,0.0,9.2,,not run,19157,"gates moved and sized, fixed tap; SRAM lead -19 ps FF; 4538 hold buffers"
+lisp_pipe_cts,lisp_pipe,cts,10.7,0.0,7.5,,not run,19145,"measured tap; SRAM lead +62 ps FF, skew 95 ps SS; 2279 hold buffers"
+lisp_pipe_cts,lisp_pipe,cts,14.2,0.0,10.0,,not run,19137,"north strip floorplan; SRAM lead +52.5 ps FF, skew 64 ps SS; 4406 hold buffers"
+lisp_pipe_route,lisp_pipe,global_route,,,,1429,not run,,"first floorplan after tree, adjustment 0.10, 10 iterations; trial"
+lisp_pipe_route,lisp_pipe,global_route,,,,709,not run,,"north strip at placement, adjustment 0.25, 10 iterations; trial"
+lisp_pipe_route,lisp_pipe,global_route,,,,135,not run,,"north strip after tree, adjustment 0.05, 30 iterations; trial"
+lisp_engine_place,lisp_engine,global_place,,,,0.096,not run,,"fences for north, south and channels 1, 3 and 5; converged at iteration 371, 1 min"
+lisp_engine_place,lisp_engine,place,-1070.4,-143085.8,41.6,,not run,311364,"estimate; merged reset register drives every pipe; north region 64.4%"

@@ -1,0 +1,125 @@
+proc region_boxes {} {
+  set boxes {}
+  foreach region [[ord::get_db_block] getRegions] {
+    set group [lindex [$region getGroups] 0]
+    foreach box [$region getBoundaries] {
+      lappend boxes [list $group [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $boxes
+}
+
+proc fence_at {x y} {
+  foreach entry [region_boxes] {
+    lassign $entry group x1 y1 x2 y2
+    if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
+      return $group
+    }
+  }
+  return NULL
+}
+
+# cells that joined no fence (port buffers, repair buffers) join the fence under them, or under their port
+proc fence_new_cells {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set joined 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$inst getGroup] ne "NULL" || [$master isBlock] || [$master getType] ne "CORE"} {
+      continue
+    }
+    set group NULL
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax])}]
+        set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax])}]
+        set group [fence_at $x $y]
+      }
+    }
+    if {$group eq "NULL" && [$inst isPlaced]} {
+      set box [$inst getBBox]
+      set group [fence_at [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    if {$group ne "NULL"} {
+      $group addInst $inst
+      incr joined
+    }
+  }
+  puts "fences: $joined new cells joined a fence"
+}
+
+# a tie cell goes with the cell that it drives
+proc fence_ties {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match TIE* [[$inst getMaster] getName]] || [$inst getGroup] ne "NULL"} {
+      continue
+    }
+    foreach iterm [[[$inst findITerm [expr {[string match TIEHI* [[$inst getMaster] getName]] ? "H" : "L"}]] getNet] getITerms] {
+      set group [[$iterm getInst] getGroup]
+      if {[$iterm getInst] ne $inst && $group ne "NULL"} {
+        $group addInst $inst
+        break
+      }
+    }
+  }
+}
+
+proc report_fences {} {
+  set block [ord::get_db_block]
+  set scale [expr {double([$block getDbUnitsPerMicron]) ** 2}]
+  foreach region [$block getRegions] {
+    set group [lindex [$region getGroups] 0]
+    set area 0
+    foreach inst [$group getInsts] {
+      set master [$inst getMaster]
+      set area [expr {$area + [$master getWidth] * [$master getHeight]}]
+    }
+    set box [lindex [$region getBoundaries] 0]
+    set size [expr {double([$box xMax] - [$box xMin]) * ([$box yMax] - [$box yMin])}]
+    puts [format "fence %-10s %6d cells %8.1f um2 %5.1f%%" [$group getName] [llength [$group getInsts]] \
+      [expr {$area / $scale}] [expr {100.0 * $area / $size}]]
+  }
+}
+
+# repair puts repeaters on long top wires over the partitions, where no row is. each moves straight up or down to
+# the nearer edge of its partition, 2 um into the channel, so that legalisation needs only a short search.
+proc move_off_partitions {} {
+  set block [ord::get_db_block]
+  set margin [ord::microns_to_dbu 2]
+  set partitions {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend partitions [$inst getBBox]
+    }
+  }
+  set moved 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$inst getGroup] ne "NULL" || [$master isBlock] || [$master getType] ne "CORE" || ![$inst isPlaced]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach partition $partitions {
+      if {$x < [$partition xMin] || $x > [$partition xMax] || $y < [$partition yMin] || $y > [$partition yMax]} {
+        continue
+      }
+      if {[$partition yMax] - $y < $y - [$partition yMin]} {
+        set target [expr {[$partition yMax] + $margin}]
+      } else {
+        set target [expr {[$partition yMin] - $margin - [$master getHeight]}]
+      }
+      $inst setLocation [$box xMin] $target
+      incr moved
+      break
+    }
+  }
+  puts "fences: $moved repeaters moved off the partitions"
+}
