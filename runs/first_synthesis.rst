@@ -31,6 +31,19 @@ SLVT share         5.7%          8.7%
 The partition is at about 72% of its 25,000-cell estimate before scan, repair
 and the clock tree.
 
+Trie depth
+----------
+
+``TRIE_LEVELS`` stays at 8. Each level adds one 64x256 SRAM and one
+``trie_level`` instance, which holds 37 flops in this netlist (24 at the root)
+besides its slot multiplexer and decode. The logic is not attributable by name
+after flattening, so the plan's figure of about 4% of the partition's cells per
+level is taken, about 720 cells at the measured size. Nine levels would then
+give about 18,700 cells, still 25% below the estimate, while adding an SRAM to
+every partition (96 macros against the required 88) and taking the latency to
+the bound of 29 cycles. Fewer levels move further from both figures. The
+partition's size is recorded as measured and is not padded.
+
 Top
 ---
 
