@@ -15,12 +15,14 @@ FLOORPLAN_MODULE = pipe_floorplan
 PDN_TCL = flow/pdn_pipe.tcl
 SCAN_EXCLUDE =
 TRIE_CHANNEL = 22
-CLUSTER_GAP = 6
-MAP_CHANNEL = 14
-WEST_ZONE = 28
+CLUSTER_GAP = 12
+MAP_CHANNEL = 16
+WEST_ZONE = 22
 PIN_HALO = 1.5
 MACRO_HALO = 1.0
-FLOORPLAN_SETTINGS = TRIE_CHANNEL CLUSTER_GAP MAP_CHANNEL WEST_ZONE PIN_HALO MACRO_HALO
+# a routing strip above the north trie SRAMs for the north pins
+NORTH_STRIP = 8
+FLOORPLAN_SETTINGS = TRIE_CHANNEL CLUSTER_GAP MAP_CHANNEL WEST_ZONE PIN_HALO MACRO_HALO NORTH_STRIP
 
 # placement
 SDC_FILES = flow/sdc/lisp_pipe.sdc
@@ -32,3 +34,30 @@ PLACE_SETTINGS =
 # checks
 CHECK_FLOORPLAN_ARGS = --max-layer M5 --target-util 54 --util-tolerance 3 --channel-max 25
 IMAGE_PIXELS_PER_UM = 4
+
+# every stage from scan on was run and recorded with six threads, and the detailed router's result depends on the count
+override THREADS := 6
+
+# scan
+SCAN_CHAINS = 16
+SCAN_CHAIN_MAX = 500
+SCAN_COLUMN = 3
+
+# clock tree and repair
+CORNERS = SS FF
+CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+CTS_ROOT_BUFFER = BUFx12f_ASAP7_75t_L
+CTS_CLUSTER_SIZE = 30
+CTS_CLUSTER_DIAMETER = 50
+CTS_GATE_CELL = ICGx2_ASAP7_75t_L
+# the SRAMs' clock lead over the registers that launch into them, in ps at SS
+SRAM_CLOCK_LEAD = 95
+SETUP_MARGIN = 10
+HOLD_MARGIN = 10
+HOLD_BUFFER_PERCENT = 20
+
+# routing and finish
+ROUTING_ADJUSTMENT = 0.10
+FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L \
+  DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L
+GDS_EMPTY = fakeram.*

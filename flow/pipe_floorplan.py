@@ -25,6 +25,8 @@ def place_macros(block, site_width):
     gap = dbu(block, setting("CLUSTER_GAP"))
     map_channel = dbu(block, setting("MAP_CHANNEL"))
     west_zone = dbu(block, setting("WEST_ZONE"))
+    # north trie SRAMs may stand below the core's top, so that the north pins have a strip to escape along
+    north_strip = dbu(block, float(os.environ.get("NORTH_STRIP", "0")))
 
     # trie clusters, levels in path order south-west, north-west, north-east, south-east
     trie = sorted(by_master(block, "fakeram7_64x256"), key=first_index)
@@ -47,7 +49,7 @@ def place_macros(block, site_width):
             if row == "south":
                 place_macro(block, inst, x, core.yMin(), orient, site_width, direction=1)
             else:
-                place_macro(block, inst, x, core.yMax() - height, orient, site_width, direction=-1)
+                place_macro(block, inst, x, core.yMax() - height - north_strip, orient, site_width, direction=-1)
             placed.append((inst, column))
         cluster_x += 2 * width + channel + gap
 

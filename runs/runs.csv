@@ -14,8 +14,10 @@ lisp_pipe_cts,lisp_pipe,cts,42.8,0.0,-279.1,,not run,,"first tree, before repair
 lisp_pipe_cts,lisp_pipe,cts,57.3,0.0,9.2,,not run,19157,"gates moved and sized, fixed tap; SRAM lead -19 ps FF; 4538 hold buffers"
 lisp_pipe_cts,lisp_pipe,cts,10.7,0.0,7.5,,not run,19145,"measured tap; SRAM lead +62 ps FF, skew 95 ps SS; 2279 hold buffers"
 lisp_pipe_cts,lisp_pipe,cts,14.2,0.0,10.0,,not run,19137,"north strip floorplan; SRAM lead +52.5 ps FF, skew 64 ps SS; 4406 hold buffers"
+lisp_pipe_cts,lisp_pipe,cts,18.3,0.0,7.4,,not run,19120,"final floorplan; SRAM lead +46 ps FF (RLOC), skew 99 ps SS; 4088 hold buffers"
 lisp_pipe_route,lisp_pipe,global_route,,,,1429,not run,,"first floorplan after tree, adjustment 0.10, 10 iterations; trial"
 lisp_pipe_route,lisp_pipe,global_route,,,,709,not run,,"north strip at placement, adjustment 0.25, 10 iterations; trial"
 lisp_pipe_route,lisp_pipe,global_route,,,,135,not run,,"north strip after tree, adjustment 0.05, 30 iterations; trial"
 lisp_engine_place,lisp_engine,global_place,,,,0.096,not run,,"fences for north, south and channels 1, 3 and 5; converged at iteration 371, 1 min"
 lisp_engine_place,lisp_engine,place,-1070.4,-143085.8,41.6,,not run,311364,"estimate; merged reset register drives every pipe; north region 64.4%"
+lisp_pipe_route,lisp_pipe,global_route,10.1,0.0,5.9,0,not run,19280,"final floorplan (north strip, gaps of 12 um), adjustment 0.10; after repair, SS and FF; 1015 hold buffers"

@@ -1,0 +1,38 @@
+read_db $::env(IN)
+source [file dirname [info script]]/load_corners.tcl
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+set_dont_use {*/DFFHQx4* */DFFLQ* */ICGx*DC*}
+set_max_fanout 24 [current_design]
+
+# port budgets against the built tree
+set ::clock_tree_built 1
+foreach sdc $::env(SDC_FILES) {
+  read_sdc $sdc
+}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+puts "cts: before repair"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# repair at both corners
+repair_design
+repair_timing -setup -hold -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) \
+  -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+set_placement_padding -global -left 0 -right 0
+detailed_placement -incremental
+check_placement -verbose
+
+estimate_parasitics -placement
+puts "cts: after repair"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_design_area
+write_db $::env(OUT)

@@ -1,0 +1,150 @@
+import math
+import os
+import re
+import sys
+
+import odb
+from openroad import Design, Tech
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from floorplan_common import dbu, microns, ports  # noqa: E402
+
+SCAN_FLOP = re.compile(r"^SDFHx\d_ASAP7_75t_[LR]$")
+env = os.environ
+tech = Tech()
+design = Design(tech)
+design.readDb(env["IN"])
+block = design.getBlock()
+db = block.getDataBase()
+
+
+def tcl(command):
+    design.evalTclString(command)
+
+
+def centre(inst):
+    box = inst.getBBox()
+    return (box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2
+
+
+def output_net(inst, pin):
+    iterm = inst.findITerm(pin)
+    net = iterm.getNet()
+    if net is None:
+        net = odb.dbNet_create(block, f"{inst.getName()}_{pin.lower()}_scan")
+        iterm.connect(net)
+    return net
+
+
+# scan-in ties from global placement
+ties = [inst for inst in block.getInsts() if inst.getName().startswith("scan_tie_")]
+for inst in ties:
+    net = inst.findITerm("L").getNet()
+    for iterm in list(net.getITerms()):
+        iterm.disconnect()
+    odb.dbInst_destroy(inst)
+    odb.dbNet_destroy(net)
+print(f"scan_stitch: {len(ties)} scan-in ties removed")
+
+# chains by band
+chains = int(env["SCAN_CHAINS"])
+limit = int(env["SCAN_CHAIN_MAX"])
+column = dbu(block, float(env["SCAN_COLUMN"]))
+flops = [inst for inst in block.getInsts() if SCAN_FLOP.match(inst.getMaster().getName())]
+unplaced = [inst.getName() for inst in flops if not inst.isPlaced()]
+if unplaced:
+    raise SystemExit(f"scan_stitch: {len(unplaced)} scan flops are not placed, first {unplaced[:3]}")
+if math.ceil(len(flops) / chains) > limit:
+    raise SystemExit(f"scan_stitch: {len(flops)} flops do not fit {chains} chains of {limit}")
+
+scan_in = ports(block, r"^scan_in\[")
+scan_out = ports(block, r"^scan_out\[")
+if len(scan_in) != chains or len(scan_out) != chains:
+    raise SystemExit(f"scan_stitch: {len(scan_in)} scan_in and {len(scan_out)} scan_out ports for {chains} chains")
+
+# bands of equal flop count from south to north, each walked west to east in serpentine columns
+flops.sort(key=lambda inst: (centre(inst)[1], centre(inst)[0]))
+bands = []
+start = 0
+for index in range(chains):
+    size = len(flops) // chains + (1 if index < len(flops) % chains else 0)
+    bands.append(flops[start:start + size])
+    start += size
+
+
+def walk(band):
+    def key(inst):
+        x, y = centre(inst)
+        slot = x // column
+        return slot, y if slot % 2 == 0 else -y, x
+    return sorted(band, key=key)
+
+
+def remove_dead(net):
+    """Remove the cells that drove only this net, back to the tie that held the RTL's constant."""
+    if net.getBTerms() or any(not iterm.isOutputSignal() for iterm in net.getITerms()):
+        return
+    for iterm in list(net.getITerms()):
+        inst = iterm.getInst()
+        inputs = [pin.getNet() for pin in inst.getITerms()
+                  if pin.isInputSignal() and pin.getSigType() == "SIGNAL" and pin.getNet() is not None]
+        iterm.disconnect()
+        for pin in list(inst.getITerms()):
+            pin.disconnect()
+        odb.dbInst_destroy(inst)
+        for before in inputs:
+            remove_dead(before)
+    odb.dbNet_destroy(net)
+
+
+core = block.getCoreArea()
+buffer_master = db.findMaster("BUFx2_ASAP7_75t_L")
+inverter_master = db.findMaster("INVx2_ASAP7_75t_L")
+report = []
+for index, band in enumerate(bands):
+    order = walk(band)
+    port_in = block.findBTerm(scan_in[index])
+    net = port_in.getNet()
+    if net is None:
+        net = odb.dbNet_create(block, scan_in[index])
+        port_in.connect(net)
+    for inst in order:
+        inst.findITerm("SI").connect(net)
+        net = output_net(inst, "QN")
+
+    # the chain inverts at every stage, so an odd chain ends in an inverter and every chain passes data unchanged
+    port_out = block.findBTerm(scan_out[index])
+    old = port_out.getNet()
+    port_out.disconnect()
+    if old is not None:
+        remove_dead(old)
+    out_name = scan_out[index] if block.findNet(scan_out[index]) is None else f"{scan_out[index]}_scan"
+    out_net = odb.dbNet_create(block, out_name)
+    port_out.connect(out_net)
+    driver = odb.dbInst_create(block, inverter_master if len(order) % 2 else buffer_master, f"scan_out_driver_{index}")
+    driver.findITerm("A").connect(net)
+    driver.findITerm("Y").connect(out_net)
+    last_x, last_y = centre(order[-1])
+    driver.setLocation(min(last_x, core.xMax() - driver.getMaster().getWidth()), last_y)
+    driver.setPlacementStatus("PLACED")
+
+    first = order[0].getName()
+    last = order[-1].getName()
+    report.append((index, len(order), "inverter" if len(order) % 2 else "buffer",
+                   microns(block, min(centre(inst)[1] for inst in order)),
+                   microns(block, max(centre(inst)[1] for inst in order)), first, last))
+
+tcl("global_connect")
+tcl("detailed_placement")
+tcl("check_placement -verbose")
+
+with open(os.path.join(env["REPORT_DIR"], "3_3_scan_chains.txt"), "w") as handle:
+    handle.write("chain length output band_y_low band_y_high first last\n")
+    for row in report:
+        handle.write("%d %d %s %.2f %.2f %s %s\n" % row)
+for row in report:
+    print("scan_stitch: chain %d: %d flops, %s at the output, band %.1f to %.1f um" % row[:5])
+print(f"scan_stitch: {len(flops)} flops in {chains} chains, longest {max(row[1] for row in report)}")
+
+design.writeDb(env["OUT"])
+tcl(f"write_verilog {env['NETLIST']}")

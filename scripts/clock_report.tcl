@@ -1,0 +1,85 @@
+# one corner a session: CORNER, and PARASITICS (placement, or a SPEF file)
+read_db $::env(IN)
+source [file dirname [info script]]/../flow/load_timing.tcl
+set ::clock_tree_built 1
+foreach sdc $::env(SDC_FILES) {
+  read_sdc $sdc
+}
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
+if {$::env(PARASITICS) eq "placement"} {
+  estimate_parasitics -placement
+} else {
+  read_spef $::env(PARASITICS)
+}
+set corner $::env(CORNER)
+
+proc summary {values} {
+  set sorted [lsort -real $values]
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  return [list [lindex $sorted 0] [lindex $sorted end] $mean]
+}
+
+proc arrival {pin side} {
+  set value [get_property $pin arrival_${side}_rise]
+  if {$value eq "" || ![string is double $value]} {
+    error "clock_report: no $side arrival at [get_full_name $pin]"
+  }
+  return $value
+}
+
+source [file dirname [info script]]/../flow/sram_lead.tcl
+
+# registers, clock gates and macros apart
+set register_pins {}
+set macro_pins {}
+foreach pin [all_registers -clock_pins] {
+  if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    lappend macro_pins $pin
+  } else {
+    lappend register_pins $pin
+  }
+}
+if {![llength $register_pins] || ![llength $macro_pins]} {
+  error "clock_report: [llength $register_pins] register and [llength $macro_pins] SRAM clock pins"
+}
+
+set late {}
+set early {}
+foreach pin $register_pins {
+  lappend late [arrival $pin max]
+  lappend early [arrival $pin min]
+}
+lassign [summary $late] low high mean
+puts [format "corner %s, %d register clock pins" $corner [llength $register_pins]]
+puts [format "  latency (late) min %.1f max %.1f mean %.1f ps, skew %.1f ps" $low $high $mean [expr {$high - $low}]]
+lassign [summary $early] low high mean
+puts [format "  latency (early) min %.1f max %.1f mean %.1f ps" $low $high $mean]
+
+# each SRAM against the registers that launch into it: lead for hold is the earliest launch less the SRAM's late arrival
+set sram_late {}
+set leads {}
+puts [format "corner %s, %d SRAM clock pins" $corner [llength $macro_pins]]
+foreach pin [lsort -command {apply {{a b} {string compare [get_full_name $a] [get_full_name $b]}}} $macro_pins] {
+  set instance [get_cells -of_objects $pin]
+  set launch {}
+  foreach name [launching_registers [sta::sta_to_db_inst $instance]] {
+    lappend launch [arrival [get_pins "$name/CLK"] min]
+  }
+  set capture [arrival $pin max]
+  lappend sram_late $capture
+  if {[llength $launch]} {
+    set lead [expr {[tcl::mathfunc::min {*}$launch] - $capture}]
+    lappend leads $lead
+    puts [format "  %-40s late %.1f ps, earliest launch %.1f ps, lead %.1f ps (%d launching registers)" \
+      [get_full_name $instance] $capture [tcl::mathfunc::min {*}$launch] $lead [llength $launch]]
+  } else {
+    puts [format "  %-40s late %.1f ps, no launching register" [get_full_name $instance] $capture]
+  }
+}
+lassign [summary $sram_late] low high mean
+puts [format "  SRAM latency (late) min %.1f max %.1f mean %.1f ps" $low $high $mean]
+if {[llength $leads]} {
+  puts [format "  SRAM lead min %.1f ps" [tcl::mathfunc::min {*}$leads]]
+}
