@@ -101,14 +101,16 @@ $(DIR)/3_place.odb: $(DIR)/3_place.hash
 	  || (tail -30 $(LOGS)/3_place.log; exit 1)
 
 # timing at placement
+REPORT_TIMING_TCL ?= flow/report_timing.tcl
+
 $(DIR)/3_timing.hash: $(DIR)/3_place.odb FORCE
-	@$(STAMP) $@ --files $(DIR)/3_place.odb flow/report_timing.tcl flow/load.tcl flow/load_timing.tcl $(SDC_FILES) \
+	@$(STAMP) $@ --files $(DIR)/3_place.odb $(REPORT_TIMING_TCL) flow/load.tcl flow/load_timing.tcl $(SDC_FILES) \
 	  /opt/signoff/sdc.tcl --vars $(call settings,$(PLACE_VARS))
 
 $(REPORTS)/3_place_timing.rpt: $(DIR)/3_timing.hash
 	env $(call settings,$(PLACE_VARS)) KIT_TCL=$(KIT_DIR)/kit.tcl PLATFORM_DIR=$(PLATFORM_DIR) \
 	  IN=$(DIR)/3_place.odb OUT=$@ REPORT_DIR=$(REPORTS) \
-	  $(OPENROAD_RUN) flow/report_timing.tcl > $(LOGS)/3_timing.log 2>&1 \
+	  $(OPENROAD_RUN) $(REPORT_TIMING_TCL) > $(LOGS)/3_timing.log 2>&1 \
 	  || (tail -30 $(LOGS)/3_timing.log; exit 1)
 
 # abstract views of the placed block, one corner a session

@@ -44,6 +44,9 @@ SIGNAL_LAYERS = M2-M7
 CLOCK_LAYERS = M4-M7
 PLACE_SETTINGS =
 
+# timing at placement, with a global route for the wire layers
+REPORT_TIMING_TCL = flow/top_timing.tcl
+
 # checks
 CHECK_FLOORPLAN_ARGS = --max-layer M7 --channel-max 12 --north-height $(NORTH_REGION) --south-height $(SOUTH_REGION) \
   --scan-top-first 128

@@ -273,6 +273,23 @@ def home_of_logic(block, pipes, home):
     return free
 
 
+def home_of_reset_stages(block, pipes, home):
+    """Channel j's reset stage drives pipes 2j and 2j+1 and the slices of channel j, so it is placed there."""
+    registers = {}
+    for inst in block.getInsts():
+        match = re.match(r"^\\?g_channel\\?\[(\d+)\\?\]\.u_reset/", inst.getName())
+        if not match:
+            continue
+        channel = int(match.group(1))
+        home[inst.getName()] = channel if channel >= 1 else "north"
+        if is_register(inst):
+            registers.setdefault(channel, []).append(inst.getName())
+    if sorted(registers) != list(range(len(pipes) // 2)) or any(len(names) != 1 for names in registers.values()):
+        raise SystemExit(f"floorplan: expected one reset stage register in each channel, found {registers}")
+    for channel, names in sorted(registers.items()):
+        print(f"floorplan: reset stage {names[0]} in {'north' if channel == 0 else f'channel_{2 * channel - 1}'}")
+
+
 def fence(block, name, box):
     region = odb.dbRegion_create(block, name)
     region.setRegionType("EXCLUSIVE")
@@ -294,6 +311,7 @@ def build_regions(block, pipes):
 
     home = home_of_registers(block, pipes)
     free = home_of_logic(block, pipes, home)
+    home_of_reset_stages(block, pipes, home)
     area = collections.Counter()
     for inst in block.getInsts():
         master = inst.getMaster()

@@ -12,9 +12,13 @@ set_dont_use {*/DFFHQx4* */DFFLQ* */ICGx*DC*}
 set_max_fanout 24 [current_design]
 
 # electrical repair
+# repair_design left the test_mode net unbuffered while the flow's case analysis held it at 0, and its slew then
+# reached every reset bypass output. the case is lifted for repair, since the shift mode drives the net.
 estimate_parasitics -placement
 report_worst_slack -max
+unset_case_analysis [get_ports test_mode]
 repair_design
+set_case_analysis 0 [get_ports test_mode]
 move_off_partitions
 fence_new_cells
 write_db [file dirname $::env(OUT)]/3_2_repaired.odb

@@ -21,3 +21,7 @@ lisp_pipe_route,lisp_pipe,global_route,,,,135,not run,,"north strip after tree, 
 lisp_engine_place,lisp_engine,global_place,,,,0.096,not run,,"fences for north, south and channels 1, 3 and 5; converged at iteration 371, 1 min"
 lisp_engine_place,lisp_engine,place,-1070.4,-143085.8,41.6,,not run,311364,"estimate; merged reset register drives every pipe; north region 64.4%"
 lisp_pipe_route,lisp_pipe,global_route,10.1,0.0,5.9,0,not run,19280,"final floorplan (north strip, gaps of 12 um), adjustment 0.10; after repair, SS and FF; 1015 hold buffers"
+lisp_engine_reset,lisp_engine,synth,,,,,not run,,"38520 standard cells, four reset_stage modules kept apart"
+lisp_engine_reset,lisp_engine,global_place,,,,0.098,not run,,"reset stages fenced in their own channels; converged at iteration 367, 1 min"
+lisp_engine_reset,lisp_engine,place,-444.4,-118273.1,41.6,,not run,311346,"estimate; placement parasitics; test_mode net left unbuffered"
+lisp_engine_reset,lisp_engine,place,-292.7,-23360.4,40.3,,not run,311346,"estimate; global-route parasitics without clk, 5 extra iterations, route overflow 51"
