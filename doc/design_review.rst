@@ -162,6 +162,20 @@ the Interface document.
      - Pipe bench, locator cases: a full set of eight equal locators with hash
        values 0, 7, 8 and 63.
 
+Status
+------
+
+At commit 318d736 every bench run named above passes on the RTL: the
+partition bench's eight runs (``workload``, ``writes``, ``backpressure``,
+``corners``, ``reset``, ``stall_sweep``, ``long_stall``, ``staging``) and the
+top bench's ten (``workload``, ``apb``, ``punt``, ``core_reset``,
+``apb_reset``, ``r5``, ``power_up``, ``ordering``, ``stall``, ``test_mode``).
+R6 is confirmed by the first synthesis of the top, at about twice its
+estimate. R9 is shown for the partition by the scan record (16 chains of 350
+to 351 flops, flushed in simulation); the top's chains are not stitched yet.
+R10 is not yet shown: the partition's clock tree gives a lead of 46 ps at FF
+on one SRAM, and hold at FF has not been judged on a routed database.
+
 Found sound
 -----------
 
