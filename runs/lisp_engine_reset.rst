@@ -159,3 +159,20 @@ eight-cycle limit of the interface specification (Clocks, resets and
 transfers). No ``repair_timing``, clock tree, hold repair or scan stitching
 was run. The global route is only a parasitic estimate: it leaves out ``clk``,
 stops with an overflow of 51 and is not kept.
+
+Buffered test_mode
+------------------
+
+The next placement lifted the case analysis on ``test_mode`` for
+``repair_design`` only, so the net was buffered. Everything else was
+unchanged. Its worst paths were not read before this record was written.
+
+==============================  ==============  ==============
+figure at SS, func (estimate)   before          after
+==============================  ==============  ==============
+placement estimate WNS (ps)     -444.4          -338.4
+placement estimate TNS (ps)     -118,273.1      -112,396.9
+global-route estimate WNS (ps)  -292.7          -172.4
+global-route estimate TNS (ps)  -23,360.4       -11,627.4
+hold WNS, ideal clock (ps)      +40.3           +40.4
+==============================  ==============  ==============

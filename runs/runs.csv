@@ -25,3 +25,4 @@ lisp_engine_reset,lisp_engine,synth,,,,,not run,,"38520 standard cells, four res
 lisp_engine_reset,lisp_engine,global_place,,,,0.098,not run,,"reset stages fenced in their own channels; converged at iteration 367, 1 min"
 lisp_engine_reset,lisp_engine,place,-444.4,-118273.1,41.6,,not run,311346,"estimate; placement parasitics; test_mode net left unbuffered"
 lisp_engine_reset,lisp_engine,place,-292.7,-23360.4,40.3,,not run,311346,"estimate; global-route parasitics without clk, 5 extra iterations, route overflow 51"
+lisp_engine_reset,lisp_engine,place,-172.4,-11627.4,40.4,,not run,311351,"estimate on global-route parasitics; test_mode buffered; placement estimate -338.4 ps"

@@ -19,7 +19,7 @@ the next work, and so is the top's timing at placement.
 
 ## Targets and results
 
-Figures come from commit `318d736`. Timing before routing uses estimated
+Figures come from commit `318d736`, except the top's timing, which comes from the placement recorded last in runs/lisp_engine_reset.rst. Timing before routing uses estimated
 parasitics, and every SRAM figure rests on the kit's typical-only SRAM views,
 so all timing figures below are estimates. The partition was last timed after
 its global route with repair; the top was timed at placement.
@@ -30,7 +30,7 @@ its global route with repair; the top was timed at placement.
 | descriptor to header latency | at most 29 cycles | 27 at both levels | bench `+test=workload` |
 | `lisp_pipe` setup at SS, 0.909 ns, 5% OCV | no violation | +10.1 ps after global route and repair; +88.9 ps at placement | runs/lisp_pipe_route.rst, runs/lisp_pipe_place.rst |
 | `lisp_pipe` hold at FF | no violation | +5.9 ps after global route and repair | runs/lisp_pipe_route.rst |
-| `lisp_engine` setup at SS | no violation (about -45 ps at placement) | -292.7 ps on a global-route estimate, -444.4 ps on the placement estimate: **open** | runs/lisp_engine_reset.rst |
+| `lisp_engine` setup at SS | no violation (about -45 ps at placement) | -172.4 ps on a global-route estimate, -338.4 ps on the placement estimate: **open** | runs/lisp_engine_reset.rst |
 | SRAM clock lead at FF | at least 50 ps | 46 ps (RLOC SRAM) after the clock tree: **open** | runs/lisp_pipe_cts.rst |
 | cells, partition | about 25,000 (estimate) | 17,941 standard cells at synthesis, 5,558 flops | runs/first_synthesis.rst |
 | cells, top | about 18,000 (estimate) | 38,520 standard cells at synthesis, review case R6 | runs/lisp_engine_reset.rst |
