@@ -229,7 +229,7 @@ clock_report:
 
 # global route with repair, then detailed route
 GRT_VARS := $(CTS_VARS) ROUTING_ADJUSTMENT
-ROUTE_VARS := DESIGN SIGNAL_LAYERS CLOCK_LAYERS
+ROUTE_VARS := DESIGN SIGNAL_LAYERS CLOCK_LAYERS ROUTE_END_ITER
 FINISH_VARS := DESIGN FILL_CELLS
 .PHONY: global_route route final gds views final_report
 

@@ -22,7 +22,9 @@ PIN_HALO = 1.5
 MACRO_HALO = 1.0
 # a routing strip above the north trie SRAMs for the north pins
 NORTH_STRIP = 8
-FLOORPLAN_SETTINGS = TRIE_CHANNEL CLUSTER_GAP MAP_CHANNEL WEST_ZONE PIN_HALO MACRO_HALO NORTH_STRIP
+# north pins from the first trie channel's mouth to the map channel's
+NORTH_PIN_SPAN = 190
+FLOORPLAN_SETTINGS = TRIE_CHANNEL CLUSTER_GAP MAP_CHANNEL WEST_ZONE PIN_HALO MACRO_HALO NORTH_STRIP NORTH_PIN_SPAN
 
 # placement
 SDC_FILES = flow/sdc/lisp_pipe.sdc
@@ -35,8 +37,8 @@ PLACE_SETTINGS =
 CHECK_FLOORPLAN_ARGS = --max-layer M5 --target-util 54 --util-tolerance 3 --channel-max 25
 IMAGE_PIXELS_PER_UM = 4
 
-# every stage from scan on was run and recorded with six threads, and the detailed router's result depends on the count
-override THREADS := 6
+# the detailed router's result depends on the thread count, so every stage runs with eight
+override THREADS := 8
 
 # scan
 SCAN_CHAINS = 16
@@ -58,6 +60,7 @@ HOLD_BUFFER_PERCENT = 20
 
 # routing and finish
 ROUTING_ADJUSTMENT = 0.10
+ROUTE_END_ITER = 16
 FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L \
   DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L
 GDS_EMPTY = fakeram.*

@@ -106,8 +106,9 @@ def place_pins(block):
     north = [name for name in ports(block, r".") if name not in edges]
     distribute_pins(block, west, "west", "M4", die.yMin() + margin, die.yMax() - margin, depth)
     distribute_pins(block, east, "east", "M4", die.yMin() + margin, die.yMax() - margin, depth)
-    # north pins four M5 tracks apart, centred
-    span = len(north) * dbu(block, 0.192)
+    # north pins centred, spread over the mouths of the trie channels and the map channel, so the
+    # update and punt logic is not drawn into one channel mouth
+    span = dbu(block, setting("NORTH_PIN_SPAN"))
     centre = (die.xMin() + die.xMax()) // 2
     distribute_pins(block, north, "north", "M5", centre - span // 2, centre + span // 2, depth)
 

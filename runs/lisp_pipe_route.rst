@@ -98,20 +98,47 @@ open for routing.
 Detailed routing
 ----------------
 
-``make lisp_pipe-route`` was started on this database with six threads. Its
-first pass took 20 minutes and ended with 9,758 violations::
+The first detailed route of this floorplan ran with six threads for five
+hours and stopped improving at 95 violations. From the 22nd iteration on,
+each pass took 23 to 26 minutes and changed nothing::
 
-    [INFO DRT-0199]   Number of violations = 9758.
-    [INFO DRT-0195] Start 1st optimization iteration.
+    [INFO DRT-0195] Start 22nd guides tiles iteration.
+    [INFO DRT-0199]   Number of violations = 95.
+    [INFO DRT-0195] Start 23rd guides tiles iteration.
+    [INFO DRT-0199]   Number of violations = 95.
 
-The repair iterations had not finished when this record was written, so no
-routed database, fill, DEF, GDS, extraction or partition views came out of
-this run, and the routed layout has no picture yet.
+Every marker of the 20th iteration's report lay within 3 um of x = 156 um,
+the pin edge of trie level 5, and most of them around its north-east corner
+(156, 121 um). Shorts there joined nets of ``u_upd_ctrl``, the map-cache
+clock tree and level 5's address pins. The 264 north pins stood in a 50 um
+span (119.8 to 170.3 um), right above level 5 and the mouth of the channel
+between levels 5 and 6, so the update and punt logic was drawn into that one
+channel mouth.
+
+The next run spreads the north pins over 190 um (``NORTH_PIN_SPAN``), from
+the first trie channel's mouth to the map channel's, and runs every stage
+with eight threads. A density cap on the north strip was tried as well, but
+the detailed placer then found the strip's taps outside any row
+(``DPL-0033``), so it was left out. The detailed route now stops after 16
+iterations (``ROUTE_END_ITER``) and hands what is left to an ECO stage.
+
+================================  ================  ================
+figure                            50 um pin span    190 um pin span
+================================  ================  ================
+setup WNS after GRT repair (ps)   +10.1             +11.3
+hold WNS after GRT repair (ps)    +5.9              -9.9
+global route overflow             0                 0
+design area (um2)                 19,280            19,307
+violations after first pass       9,758             8,965
+violations at the end             95 (24 passes)    0
+detailed route time               5 h, stopped      52 min
+================================  ================  ================
+
+Hold is estimated with global-route parasitics in one session with both
+corners, so the -9.9 ps is judged again on the extracted layout.
 
 Not checked
 -----------
 
-Timing after detailed routing and extraction, DRC of the GDS and the
-partition views were not reached. Shift mode was not timed by the flow. The
-global-routing adjustment of 0.10 leaves little reserve for the detailed
-router, and the 9,758 violations after its first pass may come from that.
+Shift mode was not timed by the flow. Timing on the extracted layout, DRC and
+LVS are judged by the sign-off run on the routed partition, recorded apart.

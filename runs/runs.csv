@@ -26,3 +26,5 @@ lisp_engine_reset,lisp_engine,global_place,,,,0.098,not run,,"reset stages fence
 lisp_engine_reset,lisp_engine,place,-444.4,-118273.1,41.6,,not run,311346,"estimate; placement parasitics; test_mode net left unbuffered"
 lisp_engine_reset,lisp_engine,place,-292.7,-23360.4,40.3,,not run,311346,"estimate; global-route parasitics without clk, 5 extra iterations, route overflow 51"
 lisp_engine_reset,lisp_engine,place,-172.4,-11627.4,40.4,,not run,311351,"estimate on global-route parasitics; test_mode buffered; placement estimate -338.4 ps"
+lisp_pipe_pins,lisp_pipe,global_route,11.3,0.0,-9.9,0,not run,19307,"north pins over 190 um; after repair, SS and FF in one session; eight threads"
+lisp_pipe_pins,lisp_pipe,route,,,,0,0,,"16 iterations allowed, 0 violations after 52 min"

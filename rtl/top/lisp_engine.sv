@@ -53,6 +53,15 @@ module lisp_engine
     .rst_n_out(rst_apb_n)
   );
 
+  // channel j sits above pipe 2j, channel 0 in the north region. The synchroniser
+  // drives only the channels' reset stages and the APB side's crossing, so its
+  // one register reaches the southern channel, and all core logic, north region
+  // included, leaves reset at the same depth.
+  logic [CHANNELS-1:0] channel_rst_n;
+  logic                north_rst_n;
+
+  assign north_rst_n = channel_rst_n[0];
+
   // apb registers and crossings
   logic         image_req;
   logic         image_ack;
@@ -88,7 +97,7 @@ module lisp_engine
 
   cfg_image u_cfg_image (
     .clk       (clk),
-    .rst_n     (rst_core_n),
+    .rst_n     (north_rst_n),
     .scan_en   (scan_en),
     .image_req (image_req),
     .image_hold(image_hold),
@@ -108,7 +117,7 @@ module lisp_engine
 
   stat_counters u_stat_counters (
     .clk       (clk),
-    .rst_n     (rst_core_n),
+    .rst_n     (north_rst_n),
     .scan_en   (scan_en),
     .events    (north_events),
     .punt_drop (punt_drop),
@@ -122,7 +131,7 @@ module lisp_engine
 
   punt_path u_punt_path (
     .clk          (clk),
-    .rst_n        (rst_core_n),
+    .rst_n        (north_rst_n),
     .scan_en      (scan_en),
     .loaded       (loaded),
     .punt_enable  (loaded && image.enable[PUNT_ENABLE]),
@@ -146,7 +155,7 @@ module lisp_engine
 
   update_path u_update_path (
     .clk          (clk),
-    .rst_n        (rst_core_n),
+    .rst_n        (north_rst_n),
     .loaded       (loaded),
     .upd_valid    (upd_valid),
     .upd_data     (upd_data),
@@ -159,10 +168,7 @@ module lisp_engine
   assign bcast_udp_dport[0] = image.udp_dport;
   assign bcast_ttl[0] = image.ttl;
 
-  // channel j sits above pipe 2j, channel 0 in the north region; every
-  // channel resets its own registers and its two pipes at the same depth
-  logic [CHANNELS-1:0] channel_rst_n;
-
+  // every channel resets its own registers and its two pipes
   for (genvar j = 0; j < CHANNELS; j++) begin : g_channel
     reset_stage u_reset (
       .clk      (clk),

@@ -16,10 +16,11 @@ module punt_fifo
   logic [PUNT_KEEP_W-1:0] entries [PUNT_FIFO_DEPTH];
   logic [2:0]             write_ptr;
   logic [2:0]             read_ptr;
+  logic [3:0]             level_next;
 
   assign head = entries[read_ptr];
   assign full = level[3];
-  assign occupied = level != 4'd0;
+  assign level_next = level + {3'd0, push} - {3'd0, pop};
 
   // one clock gate per entry instead of an enable on every bit
   for (genvar i = 0; i < PUNT_FIFO_DEPTH; i++) begin : g_entry
@@ -45,6 +46,7 @@ module punt_fifo
       write_ptr <= 3'd0;
       read_ptr <= 3'd0;
       level <= 4'd0;
+      occupied <= 1'b0;
     end else begin
       if (push) begin
         write_ptr <= write_ptr + 3'd1;
@@ -52,7 +54,9 @@ module punt_fifo
       if (pop) begin
         read_ptr <= read_ptr + 3'd1;
       end
-      level <= level + {3'd0, push} - {3'd0, pop};
+      level <= level_next;
+      // registered apart from level, so the arbiter starts from a flop
+      occupied <= level_next != 4'd0;
     end
   end
 

@@ -56,8 +56,9 @@ module punt_path
     );
   end
 
-  // round-robin arbiter
-  logic [2:0]             pointer;
+  // round-robin arbiter. The pointer is held as the mask of the pipes at and
+  // after it, so no decoder stands between its register and the grant.
+  logic [PIPES-1:0]       pointer_mask;
   logic [PIPES-1:0]       from_pointer;
   logic [PIPES-1:0]       candidates;
   logic [PIPES-1:0]       grant;
@@ -68,7 +69,7 @@ module punt_path
   logic                   fire;
   logic                   spare_valid;
 
-  assign from_pointer = occupied & (8'hFF << pointer);
+  assign from_pointer = occupied & pointer_mask;
   assign candidates = (from_pointer != 8'd0) ? from_pointer : occupied;
   assign grant = candidates & (~candidates + 8'd1);
 
@@ -98,9 +99,9 @@ module punt_path
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pointer <= 3'd0;
+      pointer_mask <= 8'hFF;
     end else if (fire) begin
-      pointer <= grant_index + 3'd1;
+      pointer_mask <= (grant_index == 3'd7) ? 8'hFF : 8'hFE << grant_index;
     end
   end
 

@@ -14,16 +14,21 @@ module update_path
 
   logic                  take;
   logic [PIPES-1:0][2:0] credits;
-  logic [PIPES-1:0][2:0] credits_next;
-  logic [PIPES-1:0]      credit_left;
+  logic [PIPES-1:0][2:0] credits_kept;
+  logic [PIPES-1:0][2:0] credits_spent;
+  logic [PIPES-1:0]      left_if_kept;
+  logic [PIPES-1:0]      left_if_spent;
 
   assign take = upd_valid && upd_ready;
 
-  // credits after this edge
+  // credits after this edge, with and without a transfer, so that upd_valid
+  // only selects between two results that are ready early
   always_comb begin
     for (int k = 0; k < PIPES; k++) begin
-      credits_next[k] = credits[k] - {2'b00, take} + {2'b00, credit_return[k]};
-      credit_left[k] = credits_next[k] != 3'd0;
+      credits_kept[k] = credits[k] + {2'b00, credit_return[k]};
+      credits_spent[k] = credits_kept[k] - 3'd1;
+      left_if_kept[k] = credits_kept[k] != 3'd0;
+      left_if_spent[k] = credits_spent[k] != 3'd0;
     end
   end
 
@@ -35,9 +40,9 @@ module update_path
       send_valid <= 1'b0;
       credits <= {PIPES{3'(UPD_CREDITS)}};
     end else begin
-      upd_ready <= loaded && (&credit_left);
+      upd_ready <= loaded && (take ? &left_if_spent : &left_if_kept);
       send_valid <= take;
-      credits <= credits_next;
+      credits <= take ? credits_spent : credits_kept;
     end
   end
 
