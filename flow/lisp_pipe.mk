@@ -61,6 +61,7 @@ HOLD_BUFFER_PERCENT = 20
 # routing and finish
 ROUTING_ADJUSTMENT = 0.10
 ROUTE_END_ITER = 16
-FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L \
-  DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L
+# fill of each threshold flavour, since the filler placer matches a row's neighbours
+FILL_CELLS = $(foreach flavour,R L SL,FILLERxp5_ASAP7_75t_$(flavour) FILLER_ASAP7_75t_$(flavour) DECAPx1_ASAP7_75t_$(flavour) \
+  DECAPx2_ASAP7_75t_$(flavour) DECAPx4_ASAP7_75t_$(flavour) DECAPx6_ASAP7_75t_$(flavour) DECAPx10_ASAP7_75t_$(flavour))
 GDS_EMPTY = fakeram.*
