@@ -28,3 +28,5 @@ lisp_engine_reset,lisp_engine,place,-292.7,-23360.4,40.3,,not run,311346,"estima
 lisp_engine_reset,lisp_engine,place,-172.4,-11627.4,40.4,,not run,311351,"estimate on global-route parasitics; test_mode buffered; placement estimate -338.4 ps"
 lisp_pipe_pins,lisp_pipe,global_route,11.3,0.0,-9.9,0,not run,19307,"north pins over 190 um; after repair, SS and FF in one session; eight threads"
 lisp_pipe_pins,lisp_pipe,route,,,,0,0,,"16 iterations allowed, 0 violations after 52 min"
+lisp_engine_paths,lisp_engine,place,-234.8,-112162.2,40.7,,not run,311258,"placement estimate; reset from channel stages, registered occupancy and pointer mask, precomputed credits"
+lisp_engine_paths,lisp_engine,place,-334.7,-6679.4,40.7,52,not run,311258,"global-route estimate; pass-through segments on M3 in the estimate"

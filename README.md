@@ -12,14 +12,14 @@ polices, queues and arbitrates.
 
 ![lisp_pipe after the clock tree and global route](runs/lisp_pipe_route.png)
 
-The design is **not signed off**. Both levels are placed on their designed
-floorplans. The partition has scan chains, a clock tree and a global route;
-its detailed route, GDS, routed views and the first whole `signoff` run are
-the next work, and so is the top's timing at placement.
+The design is **not signed off**. The partition is routed without a
+violation, filled and streamed to GDS, and its routed views are written. The
+top is placed on its designed floorplan; its timing at placement, scan, clock
+tree and routing are the next work.
 
 ## Targets and results
 
-Figures come from commit `318d736`, except the top's timing, which comes from the placement recorded last in runs/lisp_engine_reset.rst. Timing before routing uses estimated
+Figures come from commit `271b3f6` for the partition's route and the top's placement (runs/lisp_pipe_route.rst, runs/lisp_engine_paths.rst), and from `318d736` otherwise. Timing before routing uses estimated
 parasitics, and every SRAM figure rests on the kit's typical-only SRAM views,
 so all timing figures below are estimates. The partition was last timed after
 its global route with repair; the top was timed at placement.
@@ -28,9 +28,10 @@ its global route with repair; the top was timed at placement.
 |---|---|---|---|
 | lookups per cycle per pipe | at least 0.999 | 1.0000 at both levels | bench `+test=workload` |
 | descriptor to header latency | at most 29 cycles | 27 at both levels | bench `+test=workload` |
-| `lisp_pipe` setup at SS, 0.909 ns, 5% OCV | no violation | +10.1 ps after global route and repair; +88.9 ps at placement | runs/lisp_pipe_route.rst, runs/lisp_pipe_place.rst |
-| `lisp_pipe` hold at FF | no violation | +5.9 ps after global route and repair | runs/lisp_pipe_route.rst |
-| `lisp_engine` setup at SS | no violation (about -45 ps at placement) | -172.4 ps on a global-route estimate, -338.4 ps on the placement estimate: **open** | runs/lisp_engine_reset.rst |
+| `lisp_pipe` setup at SS, 0.909 ns, 5% OCV | no violation | +11.3 ps after global route and repair | runs/lisp_pipe_route.rst |
+| `lisp_pipe` hold at FF | no violation | -9.9 ps after global route and repair, both corners in one session: **open** until judged on the extracted layout | runs/lisp_pipe_route.rst |
+| `lisp_pipe` detailed route | no violation | 0 violations after 52 min, eight threads | runs/lisp_pipe_route.rst |
+| `lisp_engine` setup at SS | no violation (about -45 ps at placement) | -234.8 ps on the placement estimate, -334.7 ps on a global-route estimate (pass-through on M3): **open** | runs/lisp_engine_paths.rst |
 | SRAM clock lead at FF | at least 50 ps | 46 ps (RLOC SRAM) after the clock tree: **open** | runs/lisp_pipe_cts.rst |
 | cells, partition | about 25,000 (estimate) | 17,941 standard cells at synthesis, 5,558 flops | runs/first_synthesis.rst |
 | cells, top | about 18,000 (estimate) | 38,520 standard cells at synthesis, review case R6 | runs/lisp_engine_reset.rst |
@@ -60,10 +61,10 @@ for the pass-through, the SLVT share, the four-state reset simulation and flat
 timing.
 
 Open, each with its figure in `signoff/pending`: the top's timing at
-placement (worst path from the core reset synchroniser to the farthest
-channel's reset stage, then long arbiter and credit paths), the partition's
-detailed route, fill and GDS, the routed partition views for the top, the
-top's scan, clock tree and routing, every sign-off check that needs a routed
+placement (the reset and credit paths are shortened; the pass-through bus
+still needs a layer rule for M7, and arbiter paths remain near -92 ps), the
+top's scan, clock tree and routing, the partition view's missing arcs on
+header outputs tied inside the partition, every sign-off check that needs a routed
 database, power and IR drop, the SRAM clock lead of 50 ps at FF, and RTL
 freeze with the outline that 54% partition utilization gives.
 
