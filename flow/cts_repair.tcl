@@ -6,6 +6,23 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set_dont_use {*/DFFHQx4* */DFFLQ* */ICGx*DC*}
 set_max_fanout 24 [current_design]
 
+# a level's own placement procedures: the top moves new cells off its partitions and into its fences before each
+# legalisation; the partition has none
+set ::dpl_args {}
+if {[info exists ::env(PLACE_HOOKS)]} {
+  foreach hook $::env(PLACE_HOOKS) {
+    source $hook
+  }
+  set ::dpl_args $::env(DPL_ARGS)
+}
+proc legalise {} {
+  if {[llength [info procs move_off_partitions]]} {
+    move_off_partitions
+    fence_new_cells
+  }
+  detailed_placement {*}$::dpl_args
+}
+
 # port budgets against the built tree
 set ::clock_tree_built 1
 foreach sdc $::env(SDC_FILES) {
@@ -24,9 +41,9 @@ repair_timing -setup -hold -setup_margin $::env(SETUP_MARGIN) -hold_margin $::en
   -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 
 set_placement_padding -global -left 1 -right 1
-detailed_placement
+legalise
 set_placement_padding -global -left 0 -right 0
-detailed_placement -incremental
+detailed_placement -incremental {*}$::dpl_args
 check_placement -verbose
 
 estimate_parasitics -placement

@@ -165,7 +165,7 @@ image: $(DIR)/3_place.odb
 	  $(OPENROAD) -no_splash -exit -python flow/layout_image.py 2>&1 | grep -v ORD-0039
 
 # scan chains stitched by location, with the netlist for the flush simulation
-SCAN_VARS := DESIGN SCAN_CHAINS SCAN_CHAIN_MAX SCAN_COLUMN
+SCAN_VARS := DESIGN SCAN_CHAINS SCAN_DOMAINS SCAN_CHAIN_MAX SCAN_COLUMN
 .PHONY: scan scan_flush scan_flush_bad
 
 scan: $(DIR)/3_3_scan.odb
@@ -187,24 +187,29 @@ scan_flush_bad: $(DIR)/3_3_scan.odb
 
 # clock tree, then setup and hold repair at the slow and fast corners against the built tree
 CTS_VARS := DESIGN SDC_FILES MACRO_LEFS MACRO_LIBS SIGNAL_LAYERS CLOCK_LAYERS CORNERS CTS_BUFFERS CTS_ROOT_BUFFER CTS_GATE_CELL SRAM_CLOCK_LEAD \
-  CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT
+  CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT SRAM_FEED_BUFFER \
+  SPLIT_BUFFER SPLIT_SPAN SPLIT_SLEW GATE_SPAN
+# a level may add its own, such as the top's placement hooks
+CTS_VARS += $(LEVEL_CTS_VARS)
 .PHONY: cts clock_report
 
 cts: $(DIR)/4_cts.odb
 	$(MAKE) --no-print-directory -f flow/design.mk clock_report CLOCK_STAGE=4_cts CLOCK_PARASITICS=placement
 
+CTS_TCL ?= flow/cts.tcl
+
 $(DIR)/4_1_cts.hash: $(DIR)/3_3_scan.odb FORCE
-	@$(STAMP) $@ --files $(DIR)/3_3_scan.odb flow/cts.tcl flow/sram_lead.tcl flow/load_timing.tcl $(SDC_FILES) /opt/signoff/sdc.tcl \
+	@$(STAMP) $@ --files $(DIR)/3_3_scan.odb $(CTS_TCL) flow/sram_lead.tcl flow/load_timing.tcl $(SDC_FILES) /opt/signoff/sdc.tcl \
 	  --vars $(call settings,$(CTS_VARS))
 
 $(DIR)/4_1_cts.odb: $(DIR)/4_1_cts.hash
 	env $(call settings,$(CTS_VARS)) KIT_TCL=$(KIT_DIR)/kit.tcl PLATFORM_DIR=$(PLATFORM_DIR) CORNER=SS \
 	  IN=$(DIR)/3_3_scan.odb OUT=$@ REPORT_DIR=$(REPORTS) \
-	  $(OPENROAD_RUN) flow/cts.tcl > $(LOGS)/4_1_cts.log 2>&1 \
+	  $(OPENROAD_RUN) $(CTS_TCL) > $(LOGS)/4_1_cts.log 2>&1 \
 	  || (tail -30 $(LOGS)/4_1_cts.log; exit 1)
 
 $(DIR)/4_cts.hash: $(DIR)/4_1_cts.odb FORCE
-	@$(STAMP) $@ --files $(DIR)/4_1_cts.odb flow/cts_repair.tcl flow/load_corners.tcl $(SDC_FILES) /opt/signoff/sdc.tcl \
+	@$(STAMP) $@ --files $(DIR)/4_1_cts.odb flow/cts_repair.tcl flow/load_corners.tcl $(PLACE_HOOKS) $(SDC_FILES) /opt/signoff/sdc.tcl \
 	  --vars $(call settings,$(CTS_VARS))
 
 $(DIR)/4_cts.odb: $(DIR)/4_cts.hash
@@ -240,7 +245,7 @@ gds: $(DIR)/6_final.gds
 views: $(DIR)/6_views.done
 
 $(DIR)/5_1_grt.hash: $(DIR)/4_cts.odb FORCE
-	@$(STAMP) $@ --files $(DIR)/4_cts.odb flow/global_route.tcl flow/load_corners.tcl $(SDC_FILES) /opt/signoff/sdc.tcl \
+	@$(STAMP) $@ --files $(DIR)/4_cts.odb flow/global_route.tcl flow/load_corners.tcl $(PLACE_HOOKS) $(SDC_FILES) /opt/signoff/sdc.tcl \
 	  --vars $(call settings,$(GRT_VARS))
 
 $(DIR)/5_1_grt.odb: $(DIR)/5_1_grt.hash
@@ -293,7 +298,7 @@ final_report: $(DIR)/6_final.spef
 	$(MAKE) --no-print-directory -f flow/design.mk clock_report CLOCK_STAGE=6_final CLOCK_PARASITICS=$<
 
 # partition views from the routed block, one corner a session; they replace the placement estimates
-$(DIR)/6_views.done: $(DIR)/6_final.spef flow/views.tcl $(SDC_FILES)
+$(DIR)/6_views.done: $(DIR)/6_final.spef flow/views.tcl flow/constant_outputs.tcl $(SDC_FILES)
 	for corner in $(ABSTRACT_CORNERS); do \
 	  env $(call settings,DESIGN SDC_FILES MACRO_LIBS) KIT_TCL=$(KIT_DIR)/kit.tcl PLATFORM_DIR=$(PLATFORM_DIR) \
 	    IN=$(DIR)/6_final.odb SPEF=$< CORNER=$$corner OUT_DIR=$(DIR) \

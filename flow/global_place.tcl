@@ -15,6 +15,74 @@ set_max_fanout 24 [current_design]
 repair_tie_fanout TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout TIEHIx1_ASAP7_75t_L/H
 
+# port buffers
+# an input that reaches a gate other than a register, or an output that a gate drives, gets a buffer of its own at
+# the port, so that the partition's port timing does not depend on the logic behind it. synthesis leaves
+# hdr_ready, rst_n and upd_valid on gates (runs/lisp_pipe_signoff.rst).
+set block [ord::get_db_block]
+set port_buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+proc is_register {master} {
+  return [expr {[string match SDF* $master] || [string match DFF* $master] || [string match ASYNC_DFF* $master]}]
+}
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set name [$bterm getName]
+  set tag [regsub -all {[^A-Za-z0-9_]} $name _]
+  if {[$bterm getIoType] eq "INPUT"} {
+    if {[llength [get_clocks -quiet [list $name]]] > 0} {
+      continue
+    }
+    set gated 0
+    foreach iterm [$net getITerms] {
+      set master [[[$iterm getInst] getMaster] getName]
+      if {![is_register $master] && ![[[$iterm getInst] getMaster] isBlock]} {
+        set gated 1
+      }
+    }
+    if {!$gated} {
+      continue
+    }
+    set buffer [odb::dbInst_create $block $port_buffer_master port_buffer_$tag]
+    set inner [odb::dbNet_create $block port_net_$tag]
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  } elseif {[$bterm getIoType] eq "OUTPUT"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [is_register [[$driver getMaster] getName]] || [string match TIE* [[$driver getMaster] getName]]} {
+      continue
+    }
+    set buffer [odb::dbInst_create $block $port_buffer_master port_buffer_$tag]
+    set inner [odb::dbNet_create $block port_net_$tag]
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $net
+  } else {
+    continue
+  }
+  # the buffer starts at its port
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  incr port_buffers
+}
+global_connect
+puts "port buffers: $port_buffers"
+
 global_placement -density $::env(PLACE_DENSITY) -timing_driven -routability_driven -pad_left 1 -pad_right 1
 
 # scan-in ties

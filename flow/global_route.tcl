@@ -10,11 +10,30 @@ set_wire_rc -clock -layer M5
 set_dont_use {*/DFFHQx4* */DFFLQ* */ICGx*DC*}
 set_max_fanout 24 [current_design]
 
+# a level's own placement procedures: the top moves new cells off its partitions and into its fences before each
+# legalisation; the partition has none
+set ::dpl_args {}
+if {[info exists ::env(PLACE_HOOKS)]} {
+  foreach hook $::env(PLACE_HOOKS) {
+    source $hook
+  }
+  set ::dpl_args $::env(DPL_ARGS)
+}
+proc legalise {} {
+  if {[llength [info procs move_off_partitions]]} {
+    move_off_partitions
+    fence_new_cells
+  }
+  detailed_placement {*}$::dpl_args
+}
+
 # routing resources
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(ROUTING_ADJUSTMENT)
 pin_access
-global_route -congestion_report_file $::env(REPORT_DIR)/5_1_congestion.rpt -congestion_iterations 30
+# a level's own router options, such as the top's resistance-aware layer assignment
+set grt_args [expr {[info exists ::env(GRT_ARGS)] ? $::env(GRT_ARGS) : ""}]
+global_route -congestion_report_file $::env(REPORT_DIR)/5_1_congestion.rpt -congestion_iterations 30 {*}$grt_args
 
 estimate_parasitics -global_routing
 puts "global_route: before repair"
@@ -25,14 +44,14 @@ report_tns
 # repair at global route
 repair_design
 global_route -start_incremental
-detailed_placement
+legalise
 global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/5_1_congestion_repair_design.rpt
 
 estimate_parasitics -global_routing
 repair_timing -setup -hold -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) \
   -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 global_route -start_incremental
-detailed_placement
+legalise
 global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/5_1_congestion_repair_timing.rpt
 check_placement -verbose
 

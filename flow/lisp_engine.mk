@@ -42,7 +42,9 @@ PLACE_HOOKS = flow/top_fences.tcl
 PLACE_DENSITY = 0.75
 SIGNAL_LAYERS = M2-M7
 CLOCK_LAYERS = M4-M7
-PLACE_SETTINGS =
+PLACE_SETTINGS = CRITICAL_NETS_PERCENT
+# the share of nets by slack that the global router lifts to low-resistance layers
+CRITICAL_NETS_PERCENT = 10
 
 # timing at placement, with a global route for the wire layers
 REPORT_TIMING_TCL = flow/top_timing.tcl
@@ -51,3 +53,33 @@ REPORT_TIMING_TCL = flow/top_timing.tcl
 CHECK_FLOORPLAN_ARGS = --max-layer M7 --channel-max 12 --north-height $(NORTH_REGION) --south-height $(SOUTH_REGION) \
   --scan-top-first 128
 IMAGE_PIXELS_PER_UM = 1
+
+# scan: the top's own chains, 20 on clk and 4 on apb_clk; bits 0 to 127 belong to the partitions
+SCAN_CHAINS = 24
+SCAN_DOMAINS = clk:128-147 apb_clk:148-151
+SCAN_CHAIN_MAX = 500
+SCAN_COLUMN = 3
+
+# clock tree and repair
+CTS_TCL = flow/top_cts.tcl
+LEVEL_CTS_VARS = PLACE_HOOKS DPL_ARGS GRT_ARGS
+# long top wires go to the low-resistance layers first
+GRT_ARGS = -resistance_aware -critical_nets_percentage $(CRITICAL_NETS_PERCENT)
+# a search of 50 x 20 um left 18 buffers on the even partitions' pin nets unplaced (DPL-0036)
+DPL_ARGS = -max_displacement {150 30}
+CORNERS = SS FF
+CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+CTS_ROOT_BUFFER = BUFx12f_ASAP7_75t_L
+CTS_CLUSTER_SIZE = 30
+CTS_CLUSTER_DIAMETER = 50
+CTS_GATE_CELL = ICGx2_ASAP7_75t_L
+SETUP_MARGIN = 10
+HOLD_MARGIN = 10
+HOLD_BUFFER_PERCENT = 20
+
+# routing and finish
+ROUTING_ADJUSTMENT = 0.10
+ROUTE_END_ITER = 16
+FILL_CELLS = $(foreach flavour,R L SL,FILLERxp5_ASAP7_75t_$(flavour) FILLER_ASAP7_75t_$(flavour) DECAPx1_ASAP7_75t_$(flavour) \
+  DECAPx2_ASAP7_75t_$(flavour) DECAPx4_ASAP7_75t_$(flavour) DECAPx6_ASAP7_75t_$(flavour) DECAPx10_ASAP7_75t_$(flavour))
+GDS_EMPTY = fakeram.*

@@ -42,6 +42,8 @@ override THREADS := 8
 
 # scan
 SCAN_CHAINS = 16
+# the clock port and the scan port bits of its chains
+SCAN_DOMAINS = clk:0-15
 SCAN_CHAIN_MAX = 500
 SCAN_COLUMN = 3
 
@@ -53,7 +55,18 @@ CTS_CLUSTER_SIZE = 30
 CTS_CLUSTER_DIAMETER = 50
 CTS_GATE_CELL = ICGx2_ASAP7_75t_L
 # the SRAMs' clock lead over the registers that launch into them, in ps at SS
-SRAM_CLOCK_LEAD = 95
+# 95 ps gave 46 ps at FF on the RLOC SRAM after the tree (runs/lisp_pipe_cts.rst), a ratio of about 0.48, so 110 ps is
+# asked for at SS to leave at least 50 at FF
+SRAM_CLOCK_LEAD = 110
+# the buffer that carries an SRAM's clock from its tap on the tree to the SRAM's own gate
+SRAM_FEED_BUFFER = BUFx8_ASAP7_75t_L
+# leaf nets with a register clock pin over SPLIT_SLEW ps at SS are split into groups of at most SPLIT_SPAN um
+# (half-perimeter), each behind a buffer of its own; 55 ps at SS stays under the 60 ps limit at TT
+SPLIT_BUFFER = BUFx8_ASAP7_75t_L
+SPLIT_SPAN = 30
+SPLIT_SLEW = 55
+# a clock gate whose registers span more than this (um, half-perimeter) is cloned, a gate for each group
+GATE_SPAN = 80
 SETUP_MARGIN = 10
 HOLD_MARGIN = 10
 HOLD_BUFFER_PERCENT = 20

@@ -46,30 +46,79 @@ for inst in ties:
     odb.dbNet_destroy(net)
 print(f"scan_stitch: {len(ties)} scan-in ties removed")
 
-# chains by band
-chains = int(env["SCAN_CHAINS"])
+# chains by clock domain and band
+# SCAN_DOMAINS names each clock port with the scan port bits of its chains, as "clk:0-15" or
+# "clk:128-147 apb_clk:148-151"; a flop belongs to the clock port that its clock pin traces back to.
 limit = int(env["SCAN_CHAIN_MAX"])
 column = dbu(block, float(env["SCAN_COLUMN"]))
+domains = []
+for item in env["SCAN_DOMAINS"].split():
+    clock, bits = item.split(":")
+    low, high = (int(value) for value in bits.split("-"))
+    domains.append((clock, list(range(low, high + 1))))
+if sum(len(bits) for _, bits in domains) != int(env["SCAN_CHAINS"]):
+    raise SystemExit(f"scan_stitch: SCAN_DOMAINS {env['SCAN_DOMAINS']} does not give {env['SCAN_CHAINS']} chains")
+
+
+def clock_root(inst):
+    """The clock port behind a flop's clock pin, through clock gates, buffers and inverters."""
+    net = inst.findITerm("CLK").getNet()
+    for _ in range(64):
+        if net is None:
+            return None
+        bterms = list(net.getBTerms())
+        if bterms:
+            return bterms[0].getName()
+        driver = net.getFirstOutput()
+        if driver is None:
+            return None
+        source = driver.getInst()
+        pin = source.findITerm("CLK") or source.findITerm("A")
+        if pin is None:
+            return None
+        net = pin.getNet()
+    return None
+
+
 flops = [inst for inst in block.getInsts() if SCAN_FLOP.match(inst.getMaster().getName())]
 unplaced = [inst.getName() for inst in flops if not inst.isPlaced()]
 if unplaced:
     raise SystemExit(f"scan_stitch: {len(unplaced)} scan flops are not placed, first {unplaced[:3]}")
-if math.ceil(len(flops) / chains) > limit:
-    raise SystemExit(f"scan_stitch: {len(flops)} flops do not fit {chains} chains of {limit}")
+by_clock = {clock: [] for clock, _ in domains}
+strays = []
+for inst in flops:
+    root = clock_root(inst)
+    if root in by_clock:
+        by_clock[root].append(inst)
+    else:
+        strays.append((inst.getName(), root))
+if strays:
+    raise SystemExit(f"scan_stitch: {len(strays)} scan flops on no listed clock, first {strays[:3]}")
 
-scan_in = ports(block, r"^scan_in\[")
-scan_out = ports(block, r"^scan_out\[")
-if len(scan_in) != chains or len(scan_out) != chains:
-    raise SystemExit(f"scan_stitch: {len(scan_in)} scan_in and {len(scan_out)} scan_out ports for {chains} chains")
-
-# bands of equal flop count from south to north, each walked west to east in serpentine columns
-flops.sort(key=lambda inst: (centre(inst)[1], centre(inst)[0]))
+all_in = ports(block, r"^scan_in\[")
+all_out = ports(block, r"^scan_out\[")
 bands = []
-start = 0
-for index in range(chains):
-    size = len(flops) // chains + (1 if index < len(flops) % chains else 0)
-    bands.append(flops[start:start + size])
-    start += size
+scan_in = []
+scan_out = []
+for clock, bits in domains:
+    members = by_clock[clock]
+    chains = len(bits)
+    if math.ceil(len(members) / chains) > limit:
+        raise SystemExit(f"scan_stitch: {len(members)} flops on {clock} do not fit {chains} chains of {limit}")
+    if len(members) < chains:
+        raise SystemExit(f"scan_stitch: {len(members)} flops on {clock} for {chains} chains")
+    # bands of equal flop count from south to north, each walked west to east in serpentine columns
+    members.sort(key=lambda inst: (centre(inst)[1], centre(inst)[0]))
+    start = 0
+    for index, bit in enumerate(bits):
+        size = len(members) // chains + (1 if index < len(members) % chains else 0)
+        bands.append(members[start:start + size])
+        start += size
+        if f"scan_in[{bit}]" not in all_in or f"scan_out[{bit}]" not in all_out:
+            raise SystemExit(f"scan_stitch: no scan_in[{bit}] or scan_out[{bit}] port")
+        scan_in.append(f"scan_in[{bit}]")
+        scan_out.append(f"scan_out[{bit}]")
+    print(f"scan_stitch: {len(members)} flops on {clock} in chains {bits[0]} to {bits[-1]}")
 
 
 def walk(band):
@@ -130,7 +179,7 @@ for index, band in enumerate(bands):
 
     first = order[0].getName()
     last = order[-1].getName()
-    report.append((index, len(order), "inverter" if len(order) % 2 else "buffer",
+    report.append((int(scan_in[index][8:-1]), len(order), "inverter" if len(order) % 2 else "buffer",
                    microns(block, min(centre(inst)[1] for inst in order)),
                    microns(block, max(centre(inst)[1] for inst in order)), first, last))
 
@@ -144,7 +193,7 @@ with open(os.path.join(env["REPORT_DIR"], "3_3_scan_chains.txt"), "w") as handle
         handle.write("%d %d %s %.2f %.2f %s %s\n" % row)
 for row in report:
     print("scan_stitch: chain %d: %d flops, %s at the output, band %.1f to %.1f um" % row[:5])
-print(f"scan_stitch: {len(flops)} flops in {chains} chains, longest {max(row[1] for row in report)}")
+print(f"scan_stitch: {len(flops)} flops in {len(bands)} chains, longest {max(row[1] for row in report)}")
 
 design.writeDb(env["OUT"])
 tcl(f"write_verilog {env['NETLIST']}")

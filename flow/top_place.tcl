@@ -19,6 +19,12 @@ report_worst_slack -max
 unset_case_analysis [get_ports test_mode]
 repair_design
 set_case_analysis 0 [get_ports test_mode]
+
+# setup repair
+# the punt path's arbitration runs through gates of the smallest drive at up to 270 ps of slew after electrical
+# repair alone (runs/lisp_engine_place_repair.rst), so the placement is sized for setup before the tree
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0
 move_off_partitions
 fence_new_cells
 write_db [file dirname $::env(OUT)]/3_2_repaired.odb

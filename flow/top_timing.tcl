@@ -18,7 +18,10 @@ set placement_tns [sta::total_negative_slack_cmd max]
 # route from converging. the route only gives parasitics and is not kept, so it stops after five extra
 # iterations with whatever overflow is left.
 set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) 0.3
+# the resistance-aware assignment lifts the worst tenth of the nets by slack to the low-resistance layers: without it the
+# pass-through bus ran on M3 in the edge strips (runs/lisp_engine_paths.rst)
 global_route -skip_large_fanout_nets 1000 -congestion_iterations 5 -allow_congestion \
+  -resistance_aware -critical_nets_percentage $::env(CRITICAL_NETS_PERCENT) \
   -congestion_report_file $::env(REPORT_DIR)/3_place_congestion.rpt -verbose
 estimate_parasitics -global_routing
 

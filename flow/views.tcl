@@ -24,6 +24,8 @@ read_spef $::env(SPEF)
 
 set view [file join $::env(OUT_DIR) ${design}_$corner.lib]
 write_timing_model -library_name ${design}_$corner -cell_name $design $view
+source [file dirname [info script]]/constant_outputs.tcl
+mark_constant_outputs $view
 
 # the SRAM arcs inside come from typical-only views
 set handle [open $view]

@@ -57,6 +57,32 @@ puts [format "  latency (late) min %.1f max %.1f mean %.1f ps, skew %.1f ps" $lo
 lassign [summary $early] low high mean
 puts [format "  latency (early) min %.1f max %.1f mean %.1f ps" $low $high $mean]
 
+# clock-pin slew, worst of rise and fall, with the pins over 60 ps (the specification's limit at TT)
+set slews {}
+set over 0
+set worst_pin ""
+set worst 0
+foreach pin $register_pins {
+  set slew 0
+  foreach side {rise fall} {
+    set value [get_property $pin slew_max_$side]
+    if {$value eq "" || ![string is double $value]} {
+      error "clock_report: no slew at [get_full_name $pin]"
+    }
+    set slew [expr {max($slew, $value)}]
+  }
+  lappend slews $slew
+  if {$slew > 60} {
+    incr over
+  }
+  if {$slew > $worst} {
+    set worst $slew
+    set worst_pin [get_full_name $pin]
+  }
+}
+lassign [summary $slews] low high mean
+puts [format "  clock-pin slew max %.1f ps at %s, mean %.1f ps, %d pins over 60 ps" $high $worst_pin $mean $over]
+
 # each SRAM against the registers that launch into it: lead for hold is the earliest launch less the SRAM's late arrival
 set sram_late {}
 set leads {}
