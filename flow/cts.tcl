@@ -52,11 +52,10 @@ proc group_centre {group} {
 
 # clock gates beside their loads
 # synthesis gives every stage an ICGx1 placed by its enable logic, often far from its registers, and the builder then
-# delays the other branches to match. each gate is moved to the centre of its loads and sized up. a gate whose
-# registers lie further apart than GATE_SPAN um (half-perimeter) is cloned, one gate for each group: the map-cache
-# stage's gate also clocks the punt registers 130 um away, and its leaf nets reached 158 ps of clock-pin slew.
+# delays the other branches to match. each gate is moved to the centre of its loads and sized up. where GATE_SPAN is
+# set, a gate whose registers lie further apart than GATE_SPAN um (half-perimeter) is cloned, one gate for each group.
 set gate_master [[ord::get_db] findMaster $::env(CTS_GATE_CELL)]
-set gate_span [ord::microns_to_dbu $::env(GATE_SPAN)]
+set gate_span [expr {$::env(GATE_SPAN) eq "" ? 1e12 : [ord::microns_to_dbu $::env(GATE_SPAN)]}]
 set gates {}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {

@@ -262,12 +262,27 @@ $(DIR)/5_route.odb: $(DIR)/5_route.hash
 	  $(OPENROAD_RUN) flow/route.tcl > $(LOGS)/5_route.log 2>&1 \
 	  || (tail -30 $(LOGS)/5_route.log; exit 1)
 
+# hold repair on the routed block against its extracted parasitics, then an incremental route of the nets it touched
+ECO_VARS := DESIGN SDC_FILES MACRO_LEFS MACRO_LIBS SIGNAL_LAYERS CLOCK_LAYERS CORNERS ECO_HOLD_MARGIN HOLD_BUFFER_PERCENT ROUTE_END_ITER
+.PHONY: eco
+eco: $(DIR)/5_2_eco.odb
+
+$(DIR)/5_2_eco.hash: $(DIR)/5_route.odb FORCE
+	@$(STAMP) $@ --files $(DIR)/5_route.odb flow/eco.tcl flow/load_corners.tcl $(SDC_FILES) /opt/signoff/sdc.tcl \
+	  --vars $(call settings,$(ECO_VARS))
+
+$(DIR)/5_2_eco.odb: $(DIR)/5_2_eco.hash
+	env $(call settings,$(ECO_VARS)) KIT_TCL=$(KIT_DIR)/kit.tcl PLATFORM_DIR=$(PLATFORM_DIR) \
+	  IN=$(DIR)/5_route.odb OUT=$@ REPORT_DIR=$(REPORTS) \
+	  $(OPENROAD_RUN) flow/eco.tcl > $(LOGS)/5_2_eco.log 2>&1 \
+	  || (tail -30 $(LOGS)/5_2_eco.log; exit 1)
+
 # fill, then the database, DEF and netlist that sign-off reads
-$(DIR)/6_final.hash: $(DIR)/5_route.odb FORCE
-	@$(STAMP) $@ --files $(DIR)/5_route.odb flow/finish.tcl --vars $(call settings,$(FINISH_VARS))
+$(DIR)/6_final.hash: $(DIR)/5_2_eco.odb FORCE
+	@$(STAMP) $@ --files $(DIR)/5_2_eco.odb flow/finish.tcl --vars $(call settings,$(FINISH_VARS))
 
 $(DIR)/6_final.odb: $(DIR)/6_final.hash
-	env $(call settings,$(FINISH_VARS)) IN=$(DIR)/5_route.odb OUT=$@ OUT_DEF=$(DIR)/6_final.def \
+	env $(call settings,$(FINISH_VARS)) IN=$(DIR)/5_2_eco.odb OUT=$@ OUT_DEF=$(DIR)/6_final.def \
 	  OUT_NETLIST=$(DIR)/6_final.v $(OPENROAD_RUN) flow/finish.tcl > $(LOGS)/6_final.log 2>&1 \
 	  || (tail -30 $(LOGS)/6_final.log; exit 1)
 

@@ -80,6 +80,8 @@ HOLD_BUFFER_PERCENT = 20
 # routing and finish
 ROUTING_ADJUSTMENT = 0.10
 ROUTE_END_ITER = 16
+# hold margin of the repair on the routed block, with room left for flat timing at the top
+ECO_HOLD_MARGIN = 15
 FILL_CELLS = $(foreach flavour,R L SL,FILLERxp5_ASAP7_75t_$(flavour) FILLER_ASAP7_75t_$(flavour) DECAPx1_ASAP7_75t_$(flavour) \
   DECAPx2_ASAP7_75t_$(flavour) DECAPx4_ASAP7_75t_$(flavour) DECAPx6_ASAP7_75t_$(flavour) DECAPx10_ASAP7_75t_$(flavour))
 GDS_EMPTY = fakeram.*

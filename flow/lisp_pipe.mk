@@ -65,8 +65,9 @@ SRAM_FEED_BUFFER = BUFx8_ASAP7_75t_L
 SPLIT_BUFFER = BUFx8_ASAP7_75t_L
 SPLIT_SPAN = 30
 SPLIT_SLEW = 55
-# a clock gate whose registers span more than this (um, half-perimeter) is cloned, a gate for each group
-GATE_SPAN = 80
+# no clock gate is cloned: clones for registers over 80 um apart raised the skew at SS from 64 to 106 ps and left
+# -67 ps of hold at FF after global route (runs/lisp_pipe_clock.rst)
+GATE_SPAN =
 SETUP_MARGIN = 10
 HOLD_MARGIN = 10
 HOLD_BUFFER_PERCENT = 20
@@ -74,6 +75,8 @@ HOLD_BUFFER_PERCENT = 20
 # routing and finish
 ROUTING_ADJUSTMENT = 0.10
 ROUTE_END_ITER = 16
+# hold margin of the repair on the routed block, with room left for flat timing at the top
+ECO_HOLD_MARGIN = 15
 # fill of each threshold flavour, since the filler placer matches a row's neighbours
 FILL_CELLS = $(foreach flavour,R L SL,FILLERxp5_ASAP7_75t_$(flavour) FILLER_ASAP7_75t_$(flavour) DECAPx1_ASAP7_75t_$(flavour) \
   DECAPx2_ASAP7_75t_$(flavour) DECAPx4_ASAP7_75t_$(flavour) DECAPx6_ASAP7_75t_$(flavour) DECAPx10_ASAP7_75t_$(flavour))

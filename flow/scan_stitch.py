@@ -176,6 +176,9 @@ for index, band in enumerate(bands):
     last_x, last_y = centre(order[-1])
     driver.setLocation(min(last_x, core.xMax() - driver.getMaster().getWidth()), last_y)
     driver.setPlacementStatus("PLACED")
+    # in a fenced floorplan the driver joins the fence of the chain's last flop
+    if order[-1].getGroup() is not None:
+        order[-1].getGroup().addInst(driver)
 
     first = order[0].getName()
     last = order[-1].getName()
@@ -185,7 +188,8 @@ for index, band in enumerate(bands):
 
 tcl("global_connect")
 tcl("detailed_placement")
-tcl("check_placement -verbose")
+if design.evalTclString("expr {[catch {check_placement -verbose}] ? 0 : 1}") != "1":
+    raise SystemExit("scan_stitch: the stitched placement is not legal (check_placement)")
 
 with open(os.path.join(env["REPORT_DIR"], "3_3_scan_chains.txt"), "w") as handle:
     handle.write("chain length output band_y_low band_y_high first last\n")
