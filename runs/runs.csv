@@ -30,3 +30,13 @@ lisp_pipe_pins,lisp_pipe,global_route,11.3,0.0,-9.9,0,not run,19307,"north pins 
 lisp_pipe_pins,lisp_pipe,route,,,,0,0,,"16 iterations allowed, 0 violations after 52 min"
 lisp_engine_paths,lisp_engine,place,-234.8,-112162.2,40.7,,not run,311258,"placement estimate; reset from channel stages, registered occupancy and pointer mask, precomputed credits"
 lisp_engine_paths,lisp_engine,place,-334.7,-6679.4,40.7,52,not run,311258,"global-route estimate; pass-through segments on M3 in the estimate"
+lisp_pipe_clock,lisp_pipe,cts,13.6,0.0,9.9,,not run,19162,"SRAM clock feeds only; clock-pin slew 158.4 ps at SS on 69 pins, skew 64.4 ps, SRAM lead 22.2 ps FF"
+lisp_pipe_clock,lisp_pipe,cts,9.8,0.0,9.7,,not run,19255,"gate clones over 80 um and split leaves; slew 53.9 ps, skew 105.8 ps, SRAM lead -9.5 ps FF"
+lisp_pipe_clock,lisp_pipe,global_route,-15.7,-74.4,-67.1,0,not run,19447,"gate clones: hold repair stopped (RSZ-0064) on update bus registers; route stopped"
+lisp_pipe_clock,lisp_pipe,cts,22.9,0.0,9.9,,not run,19174,"split leaves without clones; slew 67.4 ps SS, 8 pins over 60 at TT, skew 87.3 ps, SRAM lead 22.2 ps FF"
+lisp_pipe_clock,lisp_pipe,global_route,14.7,0.0,-23.8,0,not run,19309,"after repair, SS and FF in one session"
+lisp_pipe_clock,lisp_pipe,route,,,,0,2,,"16 iterations allowed, 2 violations left (M4 short and spacing at the level-5 SRAM) after 53 min"
+lisp_engine_place_repair,lisp_engine,place,-151.0,-6505.2,40.7,,not run,311176,"layer-aware global-route estimate; placement estimate -235.7 ps"
+lisp_engine_place_repair,lisp_engine,place,-142.1,-7298.7,40.7,,not run,311176,"setup repair at placement; placement estimate -231.2 ps"
+lisp_engine_place_repair,lisp_engine,place,-207.8,-37669.9,40.0,,not run,311215,"has_token registered; worst path the bucket reset fanout; placement estimate -230.4 ps"
+lisp_engine_scan,lisp_engine,scan,,,,,not run,,"24 chains (20 on clk, 4 on apb_clk) of 172 to 476 flops; flush passed on 152 chains, broken chain 130 rejected"
