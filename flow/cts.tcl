@@ -83,7 +83,7 @@ foreach inst $gates {
     foreach name {ENA SE CLK} {
       [$clone findITerm $name] connect [[$inst findITerm $name] getNet]
     }
-    set net [odb::dbNet_create $block clock_gate_clone_$gate_clones]
+    set net [odb::dbNet_create $block clock_gate_clone_${gate_clones}_net]
     [$clone findITerm GCLK] connect $net
     foreach iterm $group {
       $iterm disconnect
@@ -155,7 +155,7 @@ foreach entry $sram_clocks {
   # nearby input. without it the clone's long wire hung on a leaf net, and the first routed run read 374 ps of
   # clock slew at TT on 155 register clock pins (runs/lisp_pipe_signoff.rst).
   set feed [odb::dbInst_create $block $feed_master sram_clock_feed_$index]
-  set fed [odb::dbNet_create $block sram_clock_feed_$index]
+  set fed [odb::dbNet_create $block sram_clock_feed_${index}_net]
   [$feed findITerm Y] connect $fed
   [$clone findITerm CLK] connect $fed
   $feed setPlacementStatus PLACED
@@ -258,7 +258,7 @@ dict for {name net} $wide {
     }
     set group [lindex $groups $i]
     set buffer [odb::dbInst_create $block $split_master clock_split_$split_count]
-    set branch [odb::dbNet_create $block clock_split_$split_count]
+    set branch [odb::dbNet_create $block clock_split_${split_count}_net]
     set sx 0
     set sy 0
     foreach iterm $group {

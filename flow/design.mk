@@ -277,12 +277,14 @@ $(DIR)/5_2_eco.odb: $(DIR)/5_2_eco.hash
 	  $(OPENROAD_RUN) flow/eco.tcl > $(LOGS)/5_2_eco.log 2>&1 \
 	  || (tail -30 $(LOGS)/5_2_eco.log; exit 1)
 
-# fill, then the database, DEF and netlist that sign-off reads
-$(DIR)/6_final.hash: $(DIR)/5_2_eco.odb FORCE
-	@$(STAMP) $@ --files $(DIR)/5_2_eco.odb flow/finish.tcl --vars $(call settings,$(FINISH_VARS))
+# fill, then the database, DEF and netlist that sign-off reads; a level takes the ECO's database once its ECO serves
+FINAL_IN ?= $(DIR)/5_route.odb
+
+$(DIR)/6_final.hash: $(FINAL_IN) FORCE
+	@$(STAMP) $@ --files $(FINAL_IN) flow/finish.tcl --vars $(call settings,$(FINISH_VARS))
 
 $(DIR)/6_final.odb: $(DIR)/6_final.hash
-	env $(call settings,$(FINISH_VARS)) IN=$(DIR)/5_2_eco.odb OUT=$@ OUT_DEF=$(DIR)/6_final.def \
+	env $(call settings,$(FINISH_VARS)) IN=$(FINAL_IN) OUT=$@ OUT_DEF=$(DIR)/6_final.def \
 	  OUT_NETLIST=$(DIR)/6_final.v $(OPENROAD_RUN) flow/finish.tcl > $(LOGS)/6_final.log 2>&1 \
 	  || (tail -30 $(LOGS)/6_final.log; exit 1)
 
