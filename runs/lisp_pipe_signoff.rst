@@ -29,3 +29,63 @@ neighbours), which points at one under-driven leaf net of the tree. The hold
 misses at FF are scan paths, which an ECO round with hold buffers on the
 routed database can close. The drop of 1.12% is fed only from the partition's
 own M5 pins and is judged with the top's share in the top run.
+
+Second routed run
+-----------------
+
+The partition was rebuilt from synthesis on commit ``60302f5`` with port
+buffers, M5 straps at a 4.32 um pitch, the tied-output and reserved-input
+``[[allow]]`` entries, the SRAM clock feeds and the split leaf nets
+(``lisp_pipe_clock.rst``). Global route after repair read +14.7 ps of setup
+and no overflow, and the detailed router stopped after 16 iterations (53 min
+at eight threads) with 2 violations. ``signoff run`` was then run on the
+filled database with every check but drc (``--record``, which wrote
+runs/signoff.csv), and drc in a run of its own. drc passed in 878 s; its deck
+ran on 76 of the die's 377 windows, and 22,316 markers of 12 rules that stock
+blocks also break were not judged.
+
+Passed, or failed only because a pending row had nothing left under it (the
+row was removed): lock, design, bench, coverage, mutants, gatesim (final
+netlist), size, equiv, rtl, structure, crossings, placement, macros, grid,
+power, lvs, drc, corners, parasitics, sdc, constrained, exceptions, goals and
+record.
+Setup passes in both modes at every corner (+28.1 ps), and every port now has
+a buffer.
+
+Open, with the run's own lines::
+
+    fail hold/func/FF: -0.03848 ns (at least 0), hash_at[344]_reg/QN to stat_lookup_reg/SI; 6 of 13644 endpoints miss
+    fail hold/func/TT: -0.023003 ns (at least 0), hash_at[344]_reg/QN to stat_lookup_reg/SI; 1 of 13644 endpoints miss
+    fail slew/func/TT: 289.63 ps (at most 60), punt_valid_reg/CLK; 48 of 5606 pins over
+    fail port_skew/func/SS/clk: 0.156 ns (at most 0.04545), u_pipe_out.skid1_valid_reg/CLK at 0.5359, mean 0.3799; 10 of 1297 port registers over
+    fail slew/func/SS: 13 pins over; worst place4435/A 0.3781 ns (at most 0.32)
+    fail drop/VDD: 1.196 % (at most 1), 8.37 mV at delaybuf_32_clk (144.828, 121.77)
+    fail rules/Short/M4: 1 in routing/violations.txt: inst:g_level[5].u_level.u_sram.u_macro and net4848 at 156.231 103.116 um
+    fail rules/Metal_Spacing/M4: 1 in routing/violations.txt: VSS and net4848 at 156.201 103.140 um
+
+Against the first routed run, the clock-pin slew at TT fell from 374 to
+290 ps and from 155 to 48 pins, and the slew misses at SS from 32 to 13 pins.
+The remaining clock misses sit on the leaf nets that the split kept: the
+group nearest each driver stays on the original net, whose wire still runs to
+the halfway buffers (``punt_valid_reg`` sees 96 ps of wire delay on a
+BUFx12f's net of 38 fF), and the groups behind the buffers arrive late, which
+gives the port-register skew and the hold misses into ``stat_lookup_reg``.
+The placement estimate of the same tree had read 64.6 ps at most. The next
+tree needs these sparse registers clustered by the builder itself, not split
+afterwards.
+
+The worst drop moved to the chain of 14 delay buffers that the builder put in
+series at the root to balance the ungated registers against the gated
+branches; the denser straps did not reach it.
+
+The ECO stage (``flow/eco.tcl``, hold repair against extracted parasitics
+with every placed cell locked) was started on the routed database. It read
+-38.1 ps of setup and -37.3 ps of hold before repair, with 1,506 endpoints
+under the 15 ps margin, and had legalised 53 times in 40 minutes without
+finishing its first pass when it was stopped. The final stage therefore takes
+the routed database directly until the ECO serves.
+
+The 45 nets that the tree step had named like their driving instances
+(``clock_split_N``, ``sram_clock_feed_N``) stopped Yosys from reading the
+first final netlist; the finish stage now renames such nets, and the tree step
+names them apart.

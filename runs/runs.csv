@@ -40,3 +40,4 @@ lisp_engine_place_repair,lisp_engine,place,-151.0,-6505.2,40.7,,not run,311176,"
 lisp_engine_place_repair,lisp_engine,place,-142.1,-7298.7,40.7,,not run,311176,"setup repair at placement; placement estimate -231.2 ps"
 lisp_engine_place_repair,lisp_engine,place,-207.8,-37669.9,40.0,,not run,311215,"has_token registered; worst path the bucket reset fanout; placement estimate -230.4 ps"
 lisp_engine_scan,lisp_engine,scan,,,,,not run,,"24 chains (20 on clk, 4 on apb_clk) of 172 to 476 flops; flush passed on 152 chains, broken chain 130 rejected"
+lisp_pipe_signoff,lisp_pipe,signoff,28.1,0.0,-38.5,0,2,3884.6,"second routed run, commit 60302f5: 24 checks pass; open hold, clocks (slew 289.6 ps TT), slew, IR 1.196%, routing (2)"

@@ -10,44 +10,52 @@ flow hash, and returns the outer IPv4, UDP and LISP headers. Misses and
 negative entries are also sent to the CPU as punt records, which the top
 polices, queues and arbitrates.
 
-![lisp_pipe after the clock tree and global route](runs/lisp_pipe_route.png)
+![lisp_pipe routed and filled](runs/lisp_pipe_final.png)
 
-The design is **not signed off**. The partition is routed without a
-violation, filled and streamed to GDS, and its routed views are written. The
-top is placed on its designed floorplan; its timing at placement, scan, clock
-tree and routing are the next work.
+The design is **not signed off**. The partition is routed, filled and
+streamed to GDS, its routed views are written one corner a session, and
+`signoff` passes 24 of its checks on it, DRC and LVS among them; hold,
+clocks, slew, IR drop and two routing violations are open. The top is placed on its designed
+floorplan and its scan chains are stitched and flushed; its timing at
+placement, clock tree and routing are the next work.
 
 ## Targets and results
 
-Figures come from commit `271b3f6` for the partition's route and the top's placement (runs/lisp_pipe_route.rst, runs/lisp_engine_paths.rst), and from `318d736` otherwise. Timing before routing uses estimated
-parasitics, and every SRAM figure rests on the kit's typical-only SRAM views,
-so all timing figures below are estimates. The partition was last timed after
-its global route with repair; the top was timed at placement.
+Figures come from commit `60302f5` (the partition's second routed run,
+runs/lisp_pipe_signoff.rst, and its tree, runs/lisp_pipe_clock.rst) and
+`81c17a8` (the top's placement and scan, runs/lisp_engine_place_repair.rst),
+and from `318d736` where a row names it. Timing before routing uses
+estimated parasitics, and every SRAM figure rests on the kit's typical-only
+SRAM views, so all timing figures below are estimates.
 
 | target | specification | result | run |
 |---|---|---|---|
 | lookups per cycle per pipe | at least 0.999 | 1.0000 at both levels | bench `+test=workload` |
 | descriptor to header latency | at most 29 cycles | 27 at both levels | bench `+test=workload` |
-| `lisp_pipe` setup at SS, 0.909 ns, 5% OCV | no violation | +11.3 ps after global route and repair | runs/lisp_pipe_route.rst |
-| `lisp_pipe` hold at FF | no violation | -9.9 ps after global route and repair, both corners in one session: **open** until judged on the extracted layout | runs/lisp_pipe_route.rst |
-| `lisp_pipe` detailed route | no violation | 0 violations after 52 min, eight threads | runs/lisp_pipe_route.rst |
-| `lisp_engine` setup at SS | no violation (about -45 ps at placement) | -234.8 ps on the placement estimate, -334.7 ps on a global-route estimate (pass-through on M3): **open** | runs/lisp_engine_paths.rst |
-| SRAM clock lead at FF | at least 50 ps | 46 ps (RLOC SRAM) after the clock tree: **open** | runs/lisp_pipe_cts.rst |
-| cells, partition | about 25,000 (estimate) | 17,941 standard cells at synthesis, 5,558 flops | runs/first_synthesis.rst |
+| `lisp_pipe` setup, routed, 5% OCV | no violation | +28.1 ps, both modes, every corner | runs/lisp_pipe_signoff.rst |
+| `lisp_pipe` hold, routed | no violation | -38.5 ps at FF on 6 endpoints, -23.0 ps at TT on 1: **open** | runs/lisp_pipe_signoff.rst |
+| `lisp_pipe` clock-pin slew at TT | at most 60 ps | 289.6 ps on 48 of 5,606 pins (374 ps on 155 before): **open** | runs/lisp_pipe_signoff.rst |
+| `lisp_pipe` port-register skew | at most 45 ps | 156 ps on 10 of 1,297: **open** | runs/lisp_pipe_signoff.rst |
+| `lisp_pipe` detailed route | no violation | 2 violations at the level-5 SRAM after 53 min: **open** | runs/lisp_pipe_signoff.rst |
+| `lisp_pipe` static IR drop | at most 1.0% | 1.196% on VDD at the root's delay buffers: **open** | runs/lisp_pipe_signoff.rst |
+| `lisp_pipe` equivalence, LVS, gate-level sim | pass | pass | runs/lisp_pipe_signoff.rst |
+| `lisp_pipe` DRC | clean | passes on 76 of 377 windows that the deck drew | runs/lisp_pipe_signoff.rst |
+| `lisp_engine` setup at placement | about -45 ps | -230.4 ps on the placement estimate, -207.8 ps on the layer-aware global-route estimate: **open** | runs/lisp_engine_place_repair.rst |
+| SRAM clock lead at FF | at least 50 ps | 22.2 ps (RLOC SRAM) after the clock tree: **open** | runs/lisp_pipe_clock.rst |
+| cells, partition | about 25,000 (estimate) | 18,051 standard cells at synthesis, 5,606 flops | signoff figures |
 | cells, top | about 18,000 (estimate) | 38,520 standard cells at synthesis, review case R6 | runs/lisp_engine_reset.rst |
 | SRAM macros | 88 | 88 | synthesis |
-| SLVT share | at most 32% per level | 4.9% partition at placement, 9.4% top at synthesis | scripts/check_slvt.py |
+| SLVT share | at most 32% per level | 8.6% partition, 10.4% top at synthesis | synthesis reports |
 | withdrawn cells | none in any netlist | none at synthesis | scripts/check_withdrawn.py |
 | pass-through | exactly two flop stages | two on all 512 bits, synthesized netlist | scripts/check_passthrough.py |
-| scan | chains of at most 500 flops | 16 chains of 350 to 351 in the partition, flushed in simulation; top not stitched | runs/lisp_pipe_scan.rst |
+| scan | chains of at most 500 flops, flushed | partition 16 chains of 350 to 351; top 24 chains (4 on `apb_clk`) of 172 to 476; both flushed, a broken chain rejected at each level | scripts/scan_flush.sh |
 | partition utilization | 54% | 50.7% at placement: **open** until the outline is fixed at RTL freeze | scripts/check_floorplan.py |
 | channels | plain, at most 12 um | 10 um | scripts/check_floorplan.py |
-| mutants | 26 of 30 and 14 of 20 | partition 27 of 30, 18 of 20; top 29 of 30, 20 of 20 | `signoff --only mutants` |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff --only coverage` |
+| mutants | 85% of 30, 70% of 20 control | partition 27 of 30 and 18 of 20 (second routed run); top 29 of 30 (after the token change) | `signoff` mutants |
+| coverage | 90% of lines and branches | partition 100% and 100% (second routed run); top 100% and 100% (commit `318d736`) | `signoff` coverage |
 | four-state reset | no control output unknown | none unknown, synthesized netlists | scripts/run_four_state.sh |
-| static IR drop, power | 1.0% partition, 2.0% top | not run | |
-| setup and hold in both modes, routed | no violation | not run | |
-| DRC, LVS, antennas | clean | not run | |
+| static IR drop, top | 2.0% | not run | |
+| top routed, DRC, LVS | clean | not run | |
 
 ## What is closed and what is open
 
@@ -55,18 +63,21 @@ Closed: the specification (doc/), the reference model and its generated cases,
 the RTL of both levels at full size, both testbenches passing on the RTL with
 the mutant and coverage bars met, the constraints for both modes at both levels
 with the early sign-off run passing, the restricted cell views and the
-withdrawn-cell check, synthesis, the partition's placement, scan chains, clock
-tree and global route, the top's fenced placement, and the project's own checks
-for the pass-through, the SLVT share, the four-state reset simulation and flat
-timing.
+withdrawn-cell check, synthesis, the partition's placement, scan, clock tree,
+routing, fill, GDS and routed views (with the tied header outputs given as
+constants), its port buffers and `[[allow]]` entries, the top's fenced
+placement and its scan chains by clock domain, the scan flush at both levels,
+and the project's own checks for the pass-through, the SLVT share, the
+four-state reset simulation and flat timing.
 
-Open, each with its figure in `signoff/pending`: the top's timing at
-placement (the reset and credit paths are shortened; the pass-through bus
-still needs a layer rule for M7, and arbiter paths remain near -92 ps), the
-top's scan, clock tree and routing, the partition view's missing arcs on
-header outputs tied inside the partition, every sign-off check that needs a routed
-database, power and IR drop, the SRAM clock lead of 50 ps at FF, and RTL
-freeze with the outline that 54% partition utilization gives.
+Open, each with its figure in `signoff/pending`: the partition's hold, clock
+slew and port-register skew (the sparse registers that the tree builder left
+on long leaf nets), its signal slew, its IR drop at the root's delay buffers
+and two routing violations; the hold ECO on the routed block, whose stage
+exists but does not yet finish; the top's timing at placement (the bucket
+reset fanout and the punt grant), clock tree, routing and sign-off; power and
+IR at the top; the SRAM clock lead of 50 ps at FF; and RTL freeze with the
+outline that 54% partition utilization gives.
 
 Weaknesses that are known and listed: five mutant survivors in the partition
 and one in the top change only data while valid is low, SRAM reads whose data
@@ -74,7 +85,9 @@ is unused, or stall timing under back-pressure, none of which the
 specification defines at the ports. A second mutant draw (`--seed 2`) of the
 top's bench is below its bar (24 of 30) and its survivors have no better test
 yet. The cell-count script counts the top's kept reset-stage modules as macros
-(12 listed instead of 8).
+(12 listed instead of 8). The partition's routed database came from a scan
+stage run before the stitcher learnt to place chain drivers in fences, a
+change that does not touch a design without fences.
 
 ## Use
 
@@ -87,7 +100,7 @@ Only a `SIGNOFF PASS` from `signoff` counts as signed off.
 |---|---|
 | `make ci` | the test command: model tests, lock, design, bench and mutants at both levels, `lisp_pipe` through global placement with its checks, the floorplan check, the early sign-off runs and the project's own checks |
 | `make place` | both levels through placement from a clean checkout |
-| `make lisp_pipe-STAGE` | one stage of the partition: `synth`, `floorplan`, `place`, `scan`, `scan_flush`, `cts`, `global_route`, `route`, `final`, `gds`, `views` |
+| `make lisp_pipe-STAGE` | one stage of the partition: `synth`, `floorplan`, `place`, `scan`, `scan_flush`, `cts`, `global_route`, `route`, `eco`, `final`, `gds`, `views` |
 | `make signoff` | every level to GDS and views, `signoff` at both levels and the project's own checks (hours; outside CI) |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF, SDC and pin order for chip integration |
 
