@@ -166,6 +166,7 @@ image: $(DIR)/3_place.odb
 
 # scan chains stitched by location, with the netlist for the flush simulation
 SCAN_VARS := DESIGN SCAN_CHAINS SCAN_DOMAINS SCAN_CHAIN_MAX SCAN_COLUMN
+SCAN_VARS += $(if $(SCAN_WALK),SCAN_WALK)
 .PHONY: scan scan_flush scan_flush_bad
 
 scan: $(DIR)/3_3_scan.odb

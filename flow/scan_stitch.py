@@ -95,6 +95,27 @@ for inst in flops:
 if strays:
     raise SystemExit(f"scan_stitch: {len(strays)} scan flops on no listed clock, first {strays[:3]}")
 
+# SCAN_WALK "bands" (the default) gives horizontal bands that enter west and leave east, beside a partition's
+# ports; "stripes" gives vertical stripes that enter at the north edge and leave at the south edge, as the top's ports do
+walk_style = env.get("SCAN_WALK", "bands")
+if walk_style not in ("bands", "stripes"):
+    raise SystemExit(f"scan_stitch: SCAN_WALK {walk_style} is neither bands nor stripes")
+core = block.getCoreArea()
+blocks = [inst.getBBox().yMin() for inst in block.getInsts() if inst.getMaster().getType() == "BLOCK"
+          and not inst.getMaster().getName().startswith("fakeram")]
+south_limit = min(blocks) if blocks else core.yMin()
+
+
+def split(items, count):
+    """Slices of equal size, in order."""
+    slices, start = [], 0
+    for index in range(count):
+        size = len(items) // count + (1 if index < len(items) % count else 0)
+        slices.append(items[start:start + size])
+        start += size
+    return slices
+
+
 all_in = ports(block, r"^scan_in\[")
 all_out = ports(block, r"^scan_out\[")
 bands = []
@@ -107,13 +128,22 @@ for clock, bits in domains:
         raise SystemExit(f"scan_stitch: {len(members)} flops on {clock} do not fit {chains} chains of {limit}")
     if len(members) < chains:
         raise SystemExit(f"scan_stitch: {len(members)} flops on {clock} for {chains} chains")
-    # bands of equal flop count from south to north, each walked west to east in serpentine columns
-    members.sort(key=lambda inst: (centre(inst)[1], centre(inst)[0]))
-    start = 0
-    for index, bit in enumerate(bits):
-        size = len(members) // chains + (1 if index < len(members) % chains else 0)
-        bands.append(members[start:start + size])
-        start += size
+    if walk_style == "stripes":
+        # stripes of equal flop count from west to east, each walked north to south in serpentine rows. the flops
+        # south of the lowest block are shared out separately, so that every stripe ends beside the south edge.
+        tail = [inst for inst in members if centre(inst)[1] < south_limit]
+        rest = [inst for inst in members if centre(inst)[1] >= south_limit]
+        rest.sort(key=lambda inst: (centre(inst)[0], -centre(inst)[1]))
+        tail.sort(key=lambda inst: (centre(inst)[0], centre(inst)[1]))
+        groups = [head + end for head, end in zip(split(rest, chains), split(tail, chains))]
+    else:
+        # bands of equal flop count from south to north, each walked west to east in serpentine columns
+        members.sort(key=lambda inst: (centre(inst)[1], centre(inst)[0]))
+        groups = split(members, chains)
+    for group, bit in zip(groups, bits):
+        if len(group) > limit:
+            raise SystemExit(f"scan_stitch: chain {bit} has {len(group)} flops, over {limit}")
+        bands.append(group)
         if f"scan_in[{bit}]" not in all_in or f"scan_out[{bit}]" not in all_out:
             raise SystemExit(f"scan_stitch: no scan_in[{bit}] or scan_out[{bit}] port")
         scan_in.append(f"scan_in[{bit}]")
@@ -122,10 +152,16 @@ for clock, bits in domains:
 
 
 def walk(band):
-    def key(inst):
-        x, y = centre(inst)
-        slot = x // column
-        return slot, y if slot % 2 == 0 else -y, x
+    if walk_style == "stripes":
+        def key(inst):
+            x, y = centre(inst)
+            slot = (core.yMax() - y) // column
+            return slot, x if slot % 2 == 0 else -x, -y
+    else:
+        def key(inst):
+            x, y = centre(inst)
+            slot = x // column
+            return slot, y if slot % 2 == 0 else -y, x
     return sorted(band, key=key)
 
 
@@ -146,7 +182,6 @@ def remove_dead(net):
     odb.dbNet_destroy(net)
 
 
-core = block.getCoreArea()
 buffer_master = db.findMaster("BUFx2_ASAP7_75t_L")
 inverter_master = db.findMaster("INVx2_ASAP7_75t_L")
 report = []
