@@ -1,8 +1,9 @@
 THREADS ?= 4
 PYTHON ?= python3
+OPENROAD ?= openroad
 DESIGN_MAKE = $(MAKE) --no-print-directory -f flow/design.mk THREADS=$(THREADS)
 
-.PHONY: ci signoff handoff check-floorplan-ci all kit synth floorplan place timing ci-place ci-place-bad check-withdrawn check-withdrawn-bad check-floorplan \
+.PHONY: ci signoff handoff bumps check-floorplan-ci all kit synth floorplan place timing ci-place ci-place-bad check-withdrawn check-withdrawn-bad check-floorplan \
   check-floorplan-bad lisp_pipe-% lisp_engine-% clean
 
 all: place
@@ -97,6 +98,12 @@ handoff:
 	  $(OPENROAD) -no_splash -exit -python scripts/pin_order.py -- build/$$level/6_final.odb \
 	    > $(HANDOFF)/$$level/pin_order.txt; \
 	done
+
+# the top's bump sites on its M9 straps, for the IR analysis (signoff/lisp_engine.bumps.toml is generated here)
+bumps:
+	$(DESIGN_MAKE) DESIGN=lisp_engine floorplan
+	$(OPENROAD) -no_splash -exit -python scripts/bump_sites.py -- build/lisp_engine/2_floorplan.odb \
+	  --out signoff/lisp_engine.bumps.toml
 
 clean:
 	rm -rf build/kit build/lisp_pipe build/lisp_engine

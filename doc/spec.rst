@@ -587,6 +587,39 @@ third cluster (two columns of 16.72 µm) 48 µm, which leaves about 79 µm for t
 input logic at the west edge, the header logic at the east edge and the gaps
 between clusters.
 
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen at commit ``81c17a8``. The routed partition after its ECO
+(the ECO run of the partition's sign-off record) gives the measured areas
+below. The core keeps its height of 127.71 µm, which the stacked trie SRAMs
+and the side band set, so only the width follows from 54% utilization.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 18
+
+   * - item
+     - area (µm²)
+   * - 26,044 standard cells after scan, tree, repair and ECO
+     - 3,889.0
+   * - tap cells
+     - 166.7
+   * - 11 SRAM macros
+     - 15,257.8
+   * - total placed
+     - 19,313.5
+   * - core at 54% (19,313.5 / 0.54)
+     - 35,766
+
+The core is 35,766 / 127.71 = 280.1 µm wide. With the 0.54 µm margins the
+partition is 281.2 x 130.0 µm (core 280.12 x 127.71 µm, 35,774 µm², 54.0%).
+With its two 5 µm port-buffer strips the top's die becomes 291.2 x 1,152 µm,
+3.96 times as high as wide. The estimate of 290 x 130 µm gave 52.3% on the
+routed partition, inside the 3% tolerance of the utilization check, and the
+databases of the first full pass keep it. The next pass builds the frozen
+outline.
+
 Die size
 ~~~~~~~~
 

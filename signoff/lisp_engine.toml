@@ -1,4 +1,4 @@
-include = "signoff/lisp_engine.limits.toml"
+include = ["signoff/lisp_engine.limits.toml", "signoff/lisp_engine.bumps.toml"]
 design = "design.json"
 
 [files]
