@@ -75,8 +75,9 @@ PIPE_CLOCK_LEAD = 380
 PIPE_PAD_BUFFER = BUFx4_ASAP7_75t_L
 # long top wires go to the low-resistance layers first
 GRT_ARGS = -resistance_aware -critical_nets_percentage $(CRITICAL_NETS_PERCENT)
-# a search of 50 x 20 um left 18 buffers on the even partitions' pin nets unplaced (DPL-0036)
-DPL_ARGS = -max_displacement {150 30}
+# a search of 50 x 20 um left 18 buffers on the even partitions' pin nets unplaced (DPL-0036), and one of 150 x 30 um
+# left 9 of 10,353 hold buffers unplaced in the north fence after the tree
+DPL_ARGS = -max_displacement {300 40}
 CORNERS = SS FF
 CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 CTS_ROOT_BUFFER = BUFx12f_ASAP7_75t_L
@@ -85,10 +86,14 @@ CTS_CLUSTER_DIAMETER = 50
 CTS_GATE_CELL = ICGx2_ASAP7_75t_L
 SETUP_MARGIN = 10
 HOLD_MARGIN = 10
-HOLD_BUFFER_PERCENT = 20
+# hold buffers up to 15% of the cells; the tree's repair placed 10,353, about half of them on scan shift paths
+HOLD_BUFFER_PERCENT = 15
 
 # routing and finish
-ROUTING_ADJUSTMENT = 0.10
+# at 0.10 and at 0.08 one gcell of the north region (x 206 um) kept an overflow of 1 after the tree's repair
+# (GRT-0116), so the global route goes on with it and the detailed router clears it
+ROUTING_ADJUSTMENT = 0.08
+$(DIR)/5_1_grt.hash $(DIR)/5_1_grt.odb: private GRT_ARGS += -allow_congestion
 ROUTE_END_ITER = 16
 # hold margin of the repair on the routed block, with room left for flat timing at the top
 ECO_HOLD_MARGIN = 15
