@@ -49,3 +49,6 @@ lisp_pipe_eco,lisp_pipe,eco,-94.8,-525.3,-9.6,,2,,"47 clock drivers resized, hol
 lisp_pipe_eco,lisp_pipe,eco,18.8,0.0,7.7,,0,19313,"no clock sizing, hold margin 8 ps, 61 hold buffers, every net routed again from its guides"
 lisp_pipe_signoff,lisp_pipe,signoff,-1.0,-1.0,7.7,0,0,3889.0,"ECO run, commit 61fc49b: 22 checks pass with lvs, drc and routing; open setup (-1.0 ps, 1 endpoint), clocks (slew 285.5 ps TT), slew, IR 1.196%"
 lisp_engine_clock,lisp_engine,global_route,-683.7,-23297.2,-43.4,,not run,,"bands fed by a tree; setup after setup repair, hold before hold repair; repair not finished"
+lisp_engine_route,lisp_engine,place,-232.3,-88113.5,,,not run,311120,"partition views after its ECO; north fence 63.8%"
+lisp_engine_route,lisp_engine,cts,-549.6,-35508.2,-49.1,,not run,312321,"chains as stripes north to south; 10353 hold buffers, about half on scan shift paths; legalised at 300 x 40 um"
+lisp_engine_route,lisp_engine,global_route,-349.0,-7114.4,-32.1,1,not run,,"before the stage's repair; one gcell with an overflow of 1 left to the detailed router"

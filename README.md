@@ -17,14 +17,16 @@ streamed to GDS; a scripted ECO on its routed database closes hold at every
 corner and leaves no routing violation, and its views are written one corner
 a session. Its clock-pin slew, port-register skew, signal slew, IR drop and a
 setup miss of 1 ps remain open. The top is placed on its designed floorplan
-against the routed partition's views, its scan chains are stitched and
-flushed, its clock tree (bands fed by a tree, a tap per band, partition
-pins led by 380 ps) is built and repaired, and its global route was started;
-its detailed routing and sign-off are the next work.
+against the partition's views after the ECO, its scan chains run north to
+south as the plan's ports do and are flushed, its clock tree (bands fed by a
+tree, a tap per band, partition pins led by 380 ps) is built and repaired,
+and it is globally routed; its detailed routing, GDS and sign-off are the
+next work. The RTL is frozen at commit `81c17a8`.
 
 ## Targets and results
 
-Figures come from commit `61fc49b` (the partition's ECO on its second routed
+Figures come from commit `dc3cb79` (the top rebuilt on the partition's ECO
+views with its chains as stripes, runs/lisp_engine_route.rst), from `61fc49b` (the partition's ECO on its second routed
 run, runs/lisp_pipe_eco.rst and runs/lisp_pipe_signoff.rst, "ECO run"), from
 `07dc5ae` (the top's placement and clock tree, runs/lisp_engine_clock.rst), from `60302f5` (the
 partition's second routed run, runs/lisp_pipe_clock.rst) and `81c17a8` (the
@@ -46,10 +48,10 @@ so all timing figures below are estimates.
 | `lisp_pipe` equivalence, gate-level sim, coverage, bench | pass | pass | runs/lisp_pipe_signoff.rst, ECO run |
 | `lisp_pipe` LVS and routing rules | clean | pass, no routing violation (ECO run) | runs/lisp_pipe_signoff.rst |
 | `lisp_pipe` DRC | clean | passes on the 76 of 377 windows that the deck drew (ECO run) | runs/lisp_pipe_signoff.rst |
-| `lisp_engine` setup at placement | about -45 ps | -232.3 ps on the placement estimate (routed partition views); -207.8 ps on the layer-aware global-route estimate (`81c17a8`): **open** | runs/lisp_engine_clock.rst, runs/lisp_engine_place_repair.rst |
-| `lisp_engine` clock tree | spine with a tap per channel | bands fed by a tree: bands 1,375 to 1,395 ps, partition pins 984 to 1,005 ps, lead 370 to 411 ps against 380 (SS, placement parasitics) | runs/lisp_engine_clock.rst |
-| `lisp_engine` after the tree's repair | no violation | hold -66.0 ps after 10,122 hold buffers; setup -2,574 ps on scan-out ports 1,100 um from their chains: **open** | runs/lisp_engine_clock.rst |
-| `lisp_engine` at global route | no violation | layer-aware route after the tree: setup -683.7 ps (worst `scan_out[147]`, 29 endpoints after setup repair), hold -43.4 ps on 1,184 endpoints before hold repair: **open**, repair not finished | runs/lisp_engine_clock.rst |
+| `lisp_engine` setup at placement | about -45 ps | -232.3 ps on the placement estimate (partition views after its ECO); -207.8 ps on the layer-aware global-route estimate (`81c17a8`): **open** | runs/lisp_engine_route.rst, runs/lisp_engine_place_repair.rst |
+| `lisp_engine` clock tree | spine with a tap per channel | bands fed by a tree: bands 1,374.6 to 1,394.6 ps, partition pins 984.0 to 1,004.9 ps, lead 369.7 to 410.6 ps against 380 (SS, placement parasitics) | runs/lisp_engine_route.rst |
+| `lisp_engine` after the tree's repair | no violation | hold -49.1 ps after 10,353 hold buffers (about half on scan shift paths); setup -549.6 ps on scan hops that the flow times with `scan_en` free: **open** | runs/lisp_engine_route.rst |
+| `lisp_engine` at global route | no overflow, no violation | one gcell with an overflow of 1, left to the detailed router; before the stage's repair setup -349.0 ps, hold -32.1 ps: **open**, repair not finished | runs/lisp_engine_route.rst |
 | SRAM clock lead at FF | at least 50 ps | 22.2 ps (RLOC SRAM) after the clock tree: **open** | runs/lisp_pipe_clock.rst |
 | cells, partition | about 25,000 (estimate) | 18,051 standard cells at synthesis, 5,606 flops | signoff figures |
 | cells, top | about 18,000 (estimate) | 38,520 standard cells at synthesis, review case R6 | runs/lisp_engine_reset.rst |
@@ -58,12 +60,12 @@ so all timing figures below are estimates.
 | withdrawn cells | none in any netlist | none at synthesis | scripts/check_withdrawn.py |
 | pass-through | exactly two flop stages | two on all 512 bits, synthesized netlist | scripts/check_passthrough.py |
 | scan | chains of at most 500 flops, flushed | partition 16 chains of 350 to 351; top 24 chains (4 on `apb_clk`) of 172 to 476; both flushed, a broken chain rejected at each level | scripts/scan_flush.sh |
-| partition utilization | 54% | 50.7% at placement: **open** until the outline is fixed at RTL freeze | scripts/check_floorplan.py |
+| partition utilization | 54% | 52.3% on the routed partition after its ECO, 50.7% at global placement: **open** until the frozen outline (281.2 x 130 um, doc/spec.rst) is built | scripts/check_floorplan.py |
 | channels | plain, at most 12 um | 10 um | scripts/check_floorplan.py |
 | mutants | 85% of 30, 70% of 20 control | partition 27 of 30 and 18 of 20 (ECO run); top 29 of 30 (after the token change) | `signoff` mutants |
 | coverage | 90% of lines and branches | partition passes (ECO run); top 100% and 100% (commit `318d736`) | `signoff` coverage |
 | four-state reset | no control output unknown | none unknown, synthesized netlists | scripts/run_four_state.sh |
-| static IR drop, top | 2.0% | not run | |
+| static IR drop, top | 2.0% | not run; bump sites on the M9 straps, 50 um apart on each rail (`make bumps`) | signoff/lisp_engine.bumps.toml |
 | top routed, DRC, LVS | clean | not run | |
 
 ## What is closed and what is open
@@ -88,11 +90,14 @@ signal slew, its IR drop at the root's delay buffers and a setup miss of
 5% derates), the scan-out ports on the edge opposite their chains, its timing
 at placement (the bucket reset fanout and the punt grant), routing and
 sign-off; power and IR at the top; the SRAM clock lead of 50 ps at FF; and
-RTL freeze with the outline that 54% partition utilization gives.
+the frozen outline, which the databases of this pass do not use yet.
 
-The top in this state was built on the views of the partition's second routed
-run, before its ECO; `make signoff` from a clean checkout builds it on the
-ECO's views.
+RTL freeze: the RTL is frozen at commit `81c17a8`, the last commit that
+changed `rtl/`. The routed partition after its ECO holds 3,889.0 um2 of
+standard cells, 166.7 um2 of taps and 15,257.8 um2 of SRAMs, so 54%
+utilization gives a partition of 281.2 x 130 um (core 280.12 x 127.71 um) and
+a top die of 291.2 x 1,152 um (doc/spec.rst, "Outline at RTL freeze"). Later
+RTL changes need a reason from a report, a review or a failing test.
 
 Weaknesses that are known and listed: five mutant survivors in the partition
 and one in the top change only data while valid is low, SRAM reads whose data
@@ -100,10 +105,10 @@ is unused, or stall timing under back-pressure, none of which the
 specification defines at the ports. A second mutant draw (`--seed 2`) of the
 top's bench is below its bar (24 of 30) and its survivors have no better test
 yet. The cell-count script counts the top's kept reset-stage modules as macros
-(12 listed instead of 8). The partition's routed database came from scan and
-clock-tree stages run before later edits to `flow/scan_stitch.py` and
-`flow/cts.tcl` (the stitcher's fences, which a design without fences does not
-use, and comments), so a clean rebuild redoes those stages.
+(12 listed instead of 8). The partition's routed database came from a clock-tree
+repair stage run before `REPAIR_PADDING` was added to `flow/cts_repair.tcl`,
+whose default keeps the partition's padding; its stitch was rerun after the
+stripe walk was added and compared equal to the byte.
 
 ## Use
 
@@ -117,6 +122,7 @@ Only a `SIGNOFF PASS` from `signoff` counts as signed off.
 | `make ci` | the test command: model tests, lock, design, bench and mutants at both levels, `lisp_pipe` through global placement with its checks, the floorplan check, the early sign-off runs and the project's own checks |
 | `make place` | both levels through placement from a clean checkout |
 | `make lisp_pipe-STAGE` | one stage of the partition: `synth`, `floorplan`, `place`, `scan`, `scan_flush`, `cts`, `global_route`, `route`, `eco`, `final`, `gds`, `views` |
+| `make bumps` | the top's bump sites for the IR analysis, from its floorplan |
 | `make signoff` | every level to GDS and views, `signoff` at both levels and the project's own checks (hours; outside CI) |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF, SDC and pin order for chip integration |
 
