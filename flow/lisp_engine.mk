@@ -94,6 +94,8 @@ HOLD_BUFFER_PERCENT = 15
 # (GRT-0116), so the global route goes on with it and the detailed router clears it
 ROUTING_ADJUSTMENT = 0.08
 $(DIR)/5_1_grt.hash $(DIR)/5_1_grt.odb: private GRT_ARGS += -allow_congestion
+# the tree's non-default rule comes off the top's short clock nets before global routing (flow/top_route_ndr.tcl)
+$(DIR)/5_1_grt.hash $(DIR)/5_1_grt.odb: private PLACE_HOOKS += flow/top_route_ndr.tcl
 ROUTE_END_ITER = 16
 # hold margin of the repair on the routed block, with room left for flat timing at the top
 ECO_HOLD_MARGIN = 15

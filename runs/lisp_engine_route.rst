@@ -116,8 +116,33 @@ layer-aware route read::
     worst slack min -32.07
     tns max -7114.40
 
-The stage's setup and hold repair had not finished when this record was
-written, so the top has no detailed route, GDS or sign-off run yet.
+The stage's first run was stopped during its repair. In the incremental route
+after ``repair_design`` (34 buffers), the router found the same gcell over
+and took the tree's non-default rule off one clock net that crosses it each
+time its 30 congestion iterations ended, then began 30 more
+(``GRT-0273``). It had done so for 3 nets in about 30 minutes, with 248 such
+nets in the top, and a stack sample showed it in the maze router of those
+iterations (``FastRouteCore::mazeRouteMSMD`` under ``endIncremental``).
+
+Every net with the rule in the top is a root net of a gated group in the
+north region (FIFO entries, counters and the tap's own registers). All 248
+span less than 100 um between their pins, 173 less than 20 um, so the double
+spacing buys little on them. ``flow/top_route_ndr.tcl``, a hook of the global
+route stage alone, now takes the rule off clock nets of 100 um or less before
+the first route::
+
+    top_route_ndr: non-default rule taken off 248 clock nets of at most 100.0 um, kept on 0 longer ones
+
+The route then kept the same single overflow, and read before its repair::
+
+    global_route: before repair
+    worst slack max -352.19
+    worst slack min -19.76
+    tns max -6657.44
+
+The first route took 28 minutes, of which pin access took 3, and the
+incremental route after ``repair_design`` (15 buffers) about 25 more, one
+block of 30 iterations with no rule left to drop.
 
 Not run
 -------

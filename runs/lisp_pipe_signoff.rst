@@ -132,3 +132,18 @@ it.) The run was made in a second checkout of the same commit, so ``lock``
 read no locked copy there and is listed as not applicable; ``lock`` passes in
 CI on the main checkout. Open: setup -1.0 ps at SS on one endpoint, the clock
 slew and port skew above, signal slew on 11 pins, and the drop of 1.196%.
+
+Whole run in the main checkout
+------------------------------
+
+The partition's final stage, GDS and views were rebuilt by make from the ECO's
+database in the main checkout, and ``signoff run signoff/lisp_pipe.toml -j 3``
+was run on them in full at commit ``3c92f32`` (flow files of the partition
+unchanged since ``61fc49b``). It is the run that the top's ``levels`` check
+and flat timing read (``build/signoff/lisp_pipe``)::
+
+    PASS  drc          3 of 3 items passed, 2230 s
+    SIGNOFF OPEN lisp_pipe (not signed off): 25 passed; open: ir, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every open line is the same as in the ECO run above, to the last digit. The
+run took 37 minutes at three cores.

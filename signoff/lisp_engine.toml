@@ -1,5 +1,7 @@
 include = ["signoff/lisp_engine.limits.toml", "signoff/lisp_engine.bumps.toml"]
 design = "design.json"
+# the top holds eight partitions and about 90,000 cells of its own, so each tool gets three times its usual time
+patience = 3
 
 [files]
 synth = "build/lisp_engine/1_synth.v"
