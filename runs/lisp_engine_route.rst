@@ -141,8 +141,8 @@ The route then kept the same single overflow, and read before its repair::
     tns max -6657.44
 
 The first route took 28 minutes, of which pin access took 3, and the
-incremental route after ``repair_design`` (15 buffers) about 25 more, one
-block of 30 iterations with no rule left to drop.
+incremental route after ``repair_design`` (15 buffers) 36 more, one block
+of 30 iterations with no rule left to drop.
 
 Not run
 -------
