@@ -86,3 +86,11 @@ FINAL_IN = $(DIR)/5_2_eco.odb
 FILL_CELLS = $(foreach flavour,R L SL,FILLERxp5_ASAP7_75t_$(flavour) FILLER_ASAP7_75t_$(flavour) DECAPx1_ASAP7_75t_$(flavour) \
   DECAPx2_ASAP7_75t_$(flavour) DECAPx4_ASAP7_75t_$(flavour) DECAPx6_ASAP7_75t_$(flavour) DECAPx10_ASAP7_75t_$(flavour))
 GDS_EMPTY = fakeram.*
+
+# parasitics of a fresh global route of the stage's database, for the clock report at global route
+.PHONY: grt_parasitics
+grt_parasitics: $(DIR)/5_1_grt.odb
+	env $(call settings,MACRO_LIBS SIGNAL_LAYERS CLOCK_LAYERS ROUTING_ADJUSTMENT) KIT_TCL=$(KIT_DIR)/kit.tcl \
+	  PLATFORM_DIR=$(PLATFORM_DIR) IN=$< OUT=$(DIR)/5_1_grt.spef REPORT_DIR=$(REPORTS) \
+	  $(OPENROAD_RUN) flow/pipe_grt_parasitics.tcl > $(LOGS)/5_1_grt_parasitics.log 2>&1 \
+	  || (tail -30 $(LOGS)/5_1_grt_parasitics.log; exit 1)
