@@ -17,7 +17,47 @@ proc centre_of {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# loads split in halves along the longer side until each group spans at most span (half-perimeter, dbu)
+# sram outlines
+set ::macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend ::macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+# a wire between two points needs a detour where the SRAMs between their x positions cover every row from one y to
+# the other: the partition routes no horizontal layer above M4, so only M5 crosses an SRAM. the placement estimate
+# draws the straight wire, so such a net reads far less slew and delay than it gets when routed.
+proc detour {x1 y1 x2 y2} {
+  set xlo [expr {min($x1, $x2)}]
+  set xhi [expr {max($x1, $x2)}]
+  set ylo [expr {min($y1, $y2)}]
+  set yhi [expr {max($y1, $y2)}]
+  set spans {}
+  foreach box $::macro_boxes {
+    lassign $box bx0 by0 bx1 by1
+    if {$bx0 < $xhi && $bx1 > $xlo} {
+      lappend spans [list $by0 $by1]
+    }
+  }
+  set reach $ylo
+  set covered 0
+  foreach span [lsort -integer -index 0 $spans] {
+    lassign $span by0 by1
+    if {$by0 > $reach} {
+      break
+    }
+    if {$by1 > $reach} {
+      set reach $by1
+      set covered 1
+    }
+  }
+  return [expr {$covered && $reach >= $yhi}]
+}
+
+# loads split in halves along the longer side until each group spans at most span (half-perimeter, dbu) and
+# no SRAM stands between its members
 proc split_group {loads span} {
   set xs {}
   set ys {}
@@ -26,9 +66,13 @@ proc split_group {loads span} {
     lappend xs $x
     lappend ys $y
   }
-  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {$dx + $dy <= $span || [llength $loads] < 2} {
+  set x0 [tcl::mathfunc::min {*}$xs]
+  set y0 [tcl::mathfunc::min {*}$ys]
+  set x1 [tcl::mathfunc::max {*}$xs]
+  set y1 [tcl::mathfunc::max {*}$ys]
+  set dx [expr {$x1 - $x0}]
+  set dy [expr {$y1 - $y0}]
+  if {($dx + $dy <= $span && ![detour $x0 $y0 $x1 $y1]) || [llength $loads] < 2} {
     return [list $loads]
   }
   set axis [expr {$dx >= $dy ? 0 : 1}]
@@ -75,7 +119,7 @@ foreach inst $gates {
   if {![llength $loads]} {
     continue
   }
-  set groups [split_group $loads $gate_span]
+  set groups [expr {$::env(GATE_SPAN) eq "" ? [list $loads] : [split_group $loads $gate_span]}]
   $inst setLocation {*}[group_centre [lindex $groups 0]]
   $inst setPlacementStatus PLACED
   foreach group [lrange $groups 1 end] {
@@ -112,6 +156,30 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $sram_clocks] SRAM clock pins taken off the tree"
 
+# ungated registers
+# the few registers clocked straight from the port lie all over the partition. the builder gives them a tree of their
+# own behind 13 delay buffers in the north strip, where the static drop was worst, with leaf nets that run round the
+# map-cache SRAM, where the routed clock-pin slew and port-register skew were worst (runs/lisp_pipe_signoff.rst). the
+# builder still sees them, so that it balances the gated branches as before, and they are moved to taps on the
+# tree once it is built.
+set clock_roots {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set net [[$block findBTerm [get_full_name $source]] getNet]
+    dict set clock_roots [$net getName] $net
+  }
+}
+set ungated {}
+dict for {name net} $clock_roots {
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && ([string match SDF* [$master getName]] || [string match DFF* [$master getName]])} {
+      lappend ungated $iterm
+    }
+  }
+}
+puts "cts: [llength $ungated] ungated register clock pins"
+
 # tree, with the slow corner alone
 # the builder finds no master for its dummy loads in a session with two corners, so repair follows in a session of its own
 set_dont_use {*/*_ASAP7_75t_SL */*_ASAP7_75t_R}
@@ -123,6 +191,8 @@ clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUF
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set lead $::env(SRAM_CLOCK_LEAD)
+# each clone drives an SRAM clock pin of 25 fF, which an ICGx2 does with 160 ps of slew at SS
+set sram_gate_master [[ord::get_db] findMaster $::env(SRAM_GATE_CELL)]
 set feed_master [[ord::get_db] findMaster $::env(SRAM_FEED_BUFFER)]
 set index 0
 foreach entry $sram_clocks {
@@ -140,7 +210,7 @@ foreach entry $sram_clocks {
   }
   set earliest [tcl::mathfunc::min {*}$launch]
 
-  set clone [odb::dbInst_create $block $gate_master sram_clock_gate_$index]
+  set clone [odb::dbInst_create $block $sram_gate_master sram_clock_gate_$index]
   foreach name {ENA SE} {
     [$clone findITerm $name] connect [[$gate findITerm $name] getNet]
   }
@@ -208,11 +278,249 @@ foreach entry $sram_clocks {
   incr index
 }
 
+# ungated registers
+# the registers are grouped as the wide leaf nets are below and each group gets a buffer at its centre. the buffer is
+# tried on the ungated nets of the tree that it reaches without a detour, ranked by how near the net's own arrival
+# and position bring the group to the mean latency of the other registers, and the best measured tap is kept. a group
+# that still arrives early gets delay buffers of the smallest tree buffer in front of its own. the clock port's net
+# is no tap: a first trial hung six groups on it, and at global route its wire from the port grew to 83 fF and
+# 333 ps of slew, which delayed the whole tree by 200 ps.
+proc ungated_nets {root} {
+  set found {}
+  set queue [list $root]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [string match ICG* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [$inst getFirstOutput]
+      if {$output eq "NULL" || [$output getNet] eq "NULL" || [string match sram_clock* [[$output getNet] getName]]} {
+        continue
+      }
+      lappend found [$output getNet]
+      lappend queue [$output getNet]
+    }
+  }
+  return $found
+}
+
+proc group_arrival {group} {
+  set sum 0
+  foreach iterm $group {
+    set sum [expr {$sum + [pin_arrival [[$iterm getInst] getName]/[[$iterm getMTerm] getName] max]}]
+  }
+  return [expr {$sum / [llength $group]}]
+}
+
+# the branch that the builder made for them is removed, buffers and dummy loads, once no register hangs on it
+proc prune_branch {nets} {
+  set removed 0
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[llength [$net getBTerms]]} {
+      continue
+    }
+    set live 0
+    set dummies {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        if {[string match clkload* [[$iterm getInst] getName]]} {
+          lappend dummies [$iterm getInst]
+        } else {
+          set live 1
+        }
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$live || $driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    foreach dummy $dummies {
+      odb::dbInst_destroy $dummy
+    }
+    set inst [$driver getInst]
+    set upstream [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+    if {$upstream ne "NULL"} {
+      lappend nets $upstream
+    }
+  }
+  return $removed
+}
+
+if {[llength $ungated]} {
+  set branch_nets {}
+  foreach iterm $ungated {
+    lappend branch_nets [$iterm getNet]
+    $iterm disconnect
+  }
+  puts "cts: [prune_branch [lsort -unique $branch_nets]] buffers of the ungated registers' branch removed"
+  estimate_parasitics -placement
+  set sum 0
+  set count 0
+  foreach pin [all_registers -clock_pins] {
+    if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    set value [get_property $pin arrival_max_rise]
+    if {$value ne "" && [string is double $value] && abs($value) < 1e6} {
+      set sum [expr {$sum + $value}]
+      incr count
+    }
+  }
+  set target [expr {$sum / $count}]
+
+  # taps with their driver's position and output arrival
+  set taps {}
+  dict for {name net} $clock_roots {
+    foreach tap [ungated_nets $net] {
+      set driver [$tap getFirstOutput]
+      lappend taps [list $tap {*}[centre_of $driver] \
+        [pin_arrival [[$driver getInst] getName]/[[$driver getMTerm] getName] max]]
+    }
+  }
+  set tap_master [[ord::get_db] findMaster $::env(SPLIT_BUFFER)]
+  set delay_master [[ord::get_db] findMaster [lindex $::env(CTS_BUFFERS) 0]]
+  # rough cost of the group's buffer and of its wire, for the ranking only
+  set buffer_delay 35.0
+  set wire_delay [expr {0.5 / [ord::microns_to_dbu 1]}]
+  set corners {}
+  set margin [ord::microns_to_dbu 2]
+  set core [$block getCoreArea]
+  foreach box $::macro_boxes {
+    lassign $box x0 y0 x1 y1
+    foreach x [list [expr {$x0 - $margin}] [expr {$x1 + $margin}]] {
+      foreach y [list [expr {$y0 - $margin}] [expr {$y1 + $margin}]] {
+        lappend corners [list [expr {min(max($x, [$core xMin]), [$core xMax])}] [expr {min(max($y, [$core yMin]), [$core yMax])}]]
+      }
+    }
+  }
+  set dbu [ord::microns_to_dbu 1]
+  set index 0
+  set delay_count 0
+  foreach group [split_group $ungated [ord::microns_to_dbu $::env(SPLIT_SPAN)]] {
+    lassign [group_centre $group] gx gy
+    set buffer [odb::dbInst_create $block $tap_master register_clock_$index]
+    set branch [odb::dbNet_create $block register_clock_${index}_net]
+    [$buffer findITerm Y] connect $branch
+    foreach iterm $group {
+      $iterm connect $branch
+    }
+    $buffer setLocation $gx $gy
+    $buffer setPlacementStatus PLACED
+
+    set ranked {}
+    foreach entry $taps {
+      lassign $entry net sx sy arrival
+      if {![detour $sx $sy $gx $gy]} {
+        set distance [expr {abs($sx - $gx) + abs($sy - $gy)}]
+        lappend ranked [list [expr {abs($arrival + $buffer_delay + $distance * $wire_delay - $target)}] $net]
+      }
+    }
+    # with no tap on the same side of the SRAMs, the wire is led round them by a second buffer at an SRAM's corner, so
+    # that the estimate measures the wire that the router will draw
+    set corner_buffer ""
+    if {![llength $ranked]} {
+      set corner_buffer [odb::dbInst_create $block $tap_master register_clock_${index}_corner]
+      set corner_net [odb::dbNet_create $block register_clock_${index}_corner_net]
+      [$corner_buffer findITerm Y] connect $corner_net
+      [$buffer findITerm A] connect $corner_net
+      $corner_buffer setPlacementStatus PLACED
+      foreach entry $taps {
+        lassign $entry net sx sy arrival
+        set shortest ""
+        foreach point $corners {
+          lassign $point cx cy
+          if {![detour $sx $sy $cx $cy] && ![detour $cx $cy $gx $gy]} {
+            set distance [expr {abs($sx - $cx) + abs($sy - $cy) + abs($cx - $gx) + abs($cy - $gy)}]
+            if {$shortest eq "" || $distance < [lindex $shortest 0]} {
+              set shortest [list $distance $cx $cy]
+            }
+          }
+        }
+        if {$shortest ne ""} {
+          lassign $shortest distance cx cy
+          lappend ranked [list [expr {abs($arrival + 2 * $buffer_delay + $distance * $wire_delay - $target)}] $net $cx $cy]
+        }
+      }
+    }
+    if {![llength $ranked]} {
+      error "cts: no tap reaches register_clock_$index"
+    }
+    set best ""
+    set best_error 1e9
+    foreach entry [lrange [lsort -real -index 0 $ranked] 0 [expr {$::env(REGISTER_TAPS) - 1}]] {
+      lassign $entry score net cx cy
+      if {$corner_buffer ne ""} {
+        $corner_buffer setLocation $cx $cy
+        [$corner_buffer findITerm A] connect $net
+      } else {
+        [$buffer findITerm A] connect $net
+      }
+      estimate_parasitics -placement
+      set error [expr {abs([group_arrival $group] - $target)}]
+      if {$error < $best_error} {
+        set best $entry
+        set best_error $error
+      }
+    }
+    lassign $best score best cx cy
+    if {$corner_buffer ne ""} {
+      $corner_buffer setLocation $cx $cy
+      [$corner_buffer findITerm A] connect $best
+    } else {
+      [$buffer findITerm A] connect $best
+    }
+    estimate_parasitics -placement
+    set arrival [group_arrival $group]
+
+    # delay for a group that is still early, one buffer at a time while it brings the group nearer the mean
+    set stages 0
+    while {$arrival < $target - 10 && $stages < 12} {
+      set delay [odb::dbInst_create $block $delay_master register_clock_${index}_delay_$stages]
+      set delayed [odb::dbNet_create $block register_clock_${index}_delay_${stages}_net]
+      [$delay findITerm A] connect [[$buffer findITerm A] getNet]
+      [$delay findITerm Y] connect $delayed
+      [$buffer findITerm A] connect $delayed
+      $delay setLocation $gx $gy
+      $delay setPlacementStatus PLACED
+      estimate_parasitics -placement
+      set delayed_arrival [group_arrival $group]
+      if {abs($delayed_arrival - $target) >= abs($arrival - $target)} {
+        [$buffer findITerm A] connect [[$delay findITerm A] getNet]
+        odb::dbInst_destroy $delay
+        odb::dbNet_destroy $delayed
+        estimate_parasitics -placement
+        break
+      }
+      set arrival $delayed_arrival
+      incr stages
+      incr delay_count
+    }
+    puts [format "cts: register_clock_%d with %d registers at (%.1f, %.1f) from %s%s and %d delay buffers, %.1f ps against a mean of %.1f ps" \
+      $index [llength $group] [expr {$gx / double($dbu)}] [expr {$gy / double($dbu)}] [$best getName] \
+      [expr {$corner_buffer eq "" ? "" : [format " round an SRAM by (%.1f, %.1f)" [expr {$cx / double($dbu)}] [expr {$cy / double($dbu)}]]}] \
+      $stages $arrival $target]
+    incr index
+  }
+  puts "cts: [llength $ungated] ungated registers in $index groups, $delay_count delay buffers"
+}
+
 # wide leaf nets
-# the builder can leave a leaf net of a gated clock with a few registers far apart: the first routed run and this
-# tree's own report read up to 158 ps of clock-pin slew against 60 on the map-cache gate's leaves, which reach the
-# punt registers 130 um away. each leaf net with a register clock pin over the limit is split into groups of
-# at most SPLIT_SPAN um, and every group but the one at the driver gets a buffer of its own.
+# the builder can leave a leaf net of a gated clock with a few registers far apart: the map-cache gate's leaves reach
+# the punt record registers in the north strip 80 um away, at up to 197 ps of clock-pin slew against 60. each leaf net
+# with a register clock pin over SPLIT_SLEW ps, or with a register that its driver reaches only round an SRAM, is split
+# into groups of at most SPLIT_SPAN um on one side of every SRAM. the group nearest the driver stays on the net if it
+# lies within SPLIT_SPAN of the driver with no SRAM between them, and every other group gets a buffer at its own
+# centre, since only the registers' pins are held to the slew limit. with the buffer halfway to the driver, as
+# before, the registers still saw 58 to 65 ps here, and a trial that left the nearest group on the net at any
+# distance read 129 ps on punt_data[4]_reg.
 set split_master [[ord::get_db] findMaster $::env(SPLIT_BUFFER)]
 set span [ord::microns_to_dbu $::env(SPLIT_SPAN)]
 estimate_parasitics -placement
@@ -221,9 +529,14 @@ foreach pin [all_registers -clock_pins] {
   if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
     continue
   }
+  set iterm [sta::sta_to_db_pin $pin]
+  set net [$iterm getNet]
   set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-  if {$slew > $::env(SPLIT_SLEW)} {
-    set net [[sta::sta_to_db_pin $pin] getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  if {$slew > $::env(SPLIT_SLEW) || [detour {*}[centre_of $driver] {*}[centre_of $iterm]]} {
     dict set wide [$net getName] $net
   }
 }
@@ -237,20 +550,19 @@ dict for {name net} $wide {
     }
   }
   set groups [split_group $loads $span]
-  if {[llength $groups] < 2} {
-    continue
-  }
-  # the group nearest the driver stays on the net
   lassign [centre_of $driver] dx dy
   set nearest -1
   set nearest_distance 1e18
   for {set i 0} {$i < [llength $groups]} {incr i} {
-    lassign [centre_of [lindex [lindex $groups $i] 0]] gx gy
+    lassign [group_centre [lindex $groups $i]] gx gy
     set distance [expr {abs($gx - $dx) + abs($gy - $dy)}]
-    if {$distance < $nearest_distance} {
+    if {$distance < $nearest_distance && $distance <= $span && ![detour $dx $dy $gx $gy]} {
       set nearest $i
       set nearest_distance $distance
     }
+  }
+  if {[llength $groups] < 2 && $nearest == 0} {
+    continue
   }
   for {set i 0} {$i < [llength $groups]} {incr i} {
     if {$i == $nearest} {
@@ -259,23 +571,17 @@ dict for {name net} $wide {
     set group [lindex $groups $i]
     set buffer [odb::dbInst_create $block $split_master clock_split_$split_count]
     set branch [odb::dbNet_create $block clock_split_${split_count}_net]
-    set sx 0
-    set sy 0
     foreach iterm $group {
-      lassign [centre_of $iterm] x y
-      set sx [expr {$sx + $x}]
-      set sy [expr {$sy + $y}]
       $iterm disconnect
       $iterm connect $branch
     }
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $branch
-    # halfway between the driver and the group, so that neither wire is long
-    $buffer setLocation [expr {($sx / [llength $group] + $dx) / 2}] [expr {($sy / [llength $group] + $dy) / 2}]
+    $buffer setLocation {*}[group_centre $group]
     $buffer setPlacementStatus PLACED
     incr split_count
   }
-  puts "cts: leaf net $name split into [llength $groups] groups"
+  puts "cts: leaf net $name split into [llength $groups] groups, [expr {$nearest < 0 ? 0 : 1}] left at its driver"
 }
 puts "cts: [dict size $wide] wide leaf nets, $split_count buffers added"
 global_connect

@@ -60,11 +60,16 @@ CTS_GATE_CELL = ICGx2_ASAP7_75t_L
 SRAM_CLOCK_LEAD = 110
 # the buffer that carries an SRAM's clock from its tap on the tree to the SRAM's own gate
 SRAM_FEED_BUFFER = BUFx8_ASAP7_75t_L
+# the SRAM's own gate; against an ICGx2 it takes 24 ps off the RLOC SRAM's clock at SS and 8 ps at FF
+SRAM_GATE_CELL = ICGx4_ASAP7_75t_L
 # leaf nets with a register clock pin over SPLIT_SLEW ps at SS are split into groups of at most SPLIT_SPAN um
 # (half-perimeter), each behind a buffer of its own; 55 ps at SS stays under the 60 ps limit at TT
 SPLIT_BUFFER = BUFx8_ASAP7_75t_L
 SPLIT_SPAN = 30
 SPLIT_SLEW = 55
+# the ungated registers' buffers are each tried on this many of the nearest taps of the tree
+REGISTER_TAPS = 6
+LEVEL_CTS_VARS = REGISTER_TAPS SRAM_GATE_CELL
 # no clock gate is cloned: clones for registers over 80 um apart raised the skew at SS from 64 to 106 ps and left
 # -67 ps of hold at FF after global route (runs/lisp_pipe_clock.rst)
 GATE_SPAN =
