@@ -52,3 +52,10 @@ lisp_engine_clock,lisp_engine,global_route,-683.7,-23297.2,-43.4,,not run,,"band
 lisp_engine_route,lisp_engine,place,-232.3,-88113.5,,,not run,311120,"partition views after its ECO; north fence 63.8%"
 lisp_engine_route,lisp_engine,cts,-549.6,-35508.2,-49.1,,not run,312321,"chains as stripes north to south; 10353 hold buffers, about half on scan shift paths; legalised at 300 x 40 um"
 lisp_engine_route,lisp_engine,global_route,-349.0,-7114.4,-32.1,1,not run,,"before the stage's repair; one gcell with an overflow of 1 left to the detailed router"
+lisp_pipe_outline,lisp_pipe,global_place,,,,,not run,,"outline 281.2 x 130 um at RTL freeze; utilization 52.3%, floorplan check passes"
+lisp_pipe_outline,lisp_pipe,cts,23.1,0.0,9.8,,not run,19150,"flow unchanged at 281.2 um; slew 195.9 ps TT, 31 pins over 60, skew 103.8 ps SS, SRAM lead 19.7 ps FF (RLOC), drop 1.19% by grid analysis"
+lisp_pipe_outline,lisp_pipe,global_route,15.7,0.0,9.9,0,not run,19274,"flow unchanged at 281.2 um, after repair; before repair -120.0/-36.8 ps; slew 251.3 ps TT on 98 pins at the global-route estimate"
+lisp_pipe_outline,lisp_pipe,cts,10.4,0.0,9.8,,not run,19235,"ungated registers taken off before the tree: slew 46.6 ps TT, skew 192.6 ps SS, 564 port registers over 45 ps, SRAM lead 23.4 ps FF"
+lisp_pipe_outline,lisp_pipe,global_route,-175.7,-30582.3,-54.5,,not run,,"same tree, before repair; stopped during hold repair"
+lisp_pipe_outline,lisp_pipe,cts,10.5,0.0,9.8,,not run,19157,"ungated registers moved to taps after the tree: slew 46.6 ps TT, 0 pins over 60, skew 103.2 ps SS, 12 port registers over 45 ps, SRAM lead 29.8 ps FF (RLOC), drop 0.84%"
+lisp_pipe_outline,lisp_pipe,global_route,15.3,0.0,7.0,0,not run,19294,"after repair, before repair -95.5/-71.7 ps; global-route estimate: slew 53.0 ps TT, 0 pins over 60, 3 port registers over 45 ps, SRAM lead 22.7 ps FF (locator)"

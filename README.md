@@ -41,10 +41,10 @@ so all timing figures below are estimates.
 | descriptor to header latency | at most 29 cycles | 27 at both levels | bench `+test=workload` |
 | `lisp_pipe` setup, routed, 5% OCV | no violation | -1.0 ps at SS on 1 of 13,644 endpoints (`hdr_ready` to `u_pipe_out.skid0_valid_reg`), met at TT and FF: **open** | runs/lisp_pipe_signoff.rst, ECO run |
 | `lisp_pipe` hold, routed | no violation | met at every corner in both modes (-38.5 ps at FF before the ECO) | runs/lisp_pipe_signoff.rst, ECO run |
-| `lisp_pipe` clock-pin slew at TT | at most 60 ps | 285.5 ps on 50 of 5,606 pins: **open** | runs/lisp_pipe_signoff.rst, ECO run |
-| `lisp_pipe` port-register skew | at most 45 ps | 154 ps on 10 of 1,297 at SS: **open** | runs/lisp_pipe_signoff.rst, ECO run |
+| `lisp_pipe` clock-pin slew at TT | at most 60 ps | 285.5 ps on 50 of 5,606 pins when routed: **open**; 53.0 ps, none over, at global route on the frozen outline (estimate) | runs/lisp_pipe_signoff.rst, ECO run; runs/lisp_pipe_outline.rst |
+| `lisp_pipe` port-register skew | at most 45 ps | 154 ps on 10 of 1,297 at SS when routed: **open**; 3 registers over (+51.1 ps) at global route on the frozen outline (estimate) | runs/lisp_pipe_signoff.rst, ECO run; runs/lisp_pipe_outline.rst |
 | `lisp_pipe` detailed route | no violation | 0 violations after the ECO's route | runs/lisp_pipe_eco.rst |
-| `lisp_pipe` static IR drop | at most 1.0% | 1.196% on VDD at the root's delay buffers: **open** | runs/lisp_pipe_signoff.rst, ECO run |
+| `lisp_pipe` static IR drop | at most 1.0% | 1.196% on VDD at the root's delay buffers when routed: **open**; 0.84% after the tree on the frozen outline, which has no such chain (OpenROAD's grid analysis, estimate) | runs/lisp_pipe_signoff.rst, ECO run; runs/lisp_pipe_outline.rst |
 | `lisp_pipe` equivalence, gate-level sim, coverage, bench | pass | pass | runs/lisp_pipe_signoff.rst, ECO run |
 | `lisp_pipe` LVS and routing rules | clean | pass, no routing violation (ECO run) | runs/lisp_pipe_signoff.rst |
 | `lisp_pipe` DRC | clean | passes on the 76 of 377 windows that the deck drew (ECO run) | runs/lisp_pipe_signoff.rst |
@@ -52,7 +52,7 @@ so all timing figures below are estimates.
 | `lisp_engine` clock tree | spine with a tap per channel | bands fed by a tree: bands 1,374.6 to 1,394.6 ps, partition pins 984.0 to 1,004.9 ps, lead 369.7 to 410.6 ps against 380 (SS, placement parasitics) | runs/lisp_engine_route.rst |
 | `lisp_engine` after the tree's repair | no violation | hold -49.1 ps after 10,353 hold buffers (about half on scan shift paths); setup -549.6 ps on scan hops that the flow times with `scan_en` free: **open** | runs/lisp_engine_route.rst |
 | `lisp_engine` at global route | no overflow, no violation | one gcell with an overflow of 1, left to the detailed router; before the stage's repair setup -349.0 ps, hold -32.1 ps: **open**, repair not finished | runs/lisp_engine_route.rst |
-| SRAM clock lead at FF | at least 50 ps | 22.2 ps (RLOC SRAM) after the clock tree: **open** | runs/lisp_pipe_clock.rst |
+| SRAM clock lead at FF | at least 50 ps | 29.8 ps (RLOC SRAM) and 46.3 ps (map-cache SRAM) after the tree on the frozen outline, 22.2 ps (RLOC SRAM) on the routed partition's tree: **open** | runs/lisp_pipe_outline.rst, runs/lisp_pipe_clock.rst |
 | cells, partition | about 25,000 (estimate) | 18,051 standard cells at synthesis, 5,606 flops | signoff figures |
 | cells, top | about 18,000 (estimate) | 38,520 standard cells at synthesis, review case R6 | runs/lisp_engine_reset.rst |
 | SRAM macros | 88 | 88 | synthesis |
@@ -60,7 +60,7 @@ so all timing figures below are estimates.
 | withdrawn cells | none in any netlist | none at synthesis | scripts/check_withdrawn.py |
 | pass-through | exactly two flop stages | two on all 512 bits, synthesized netlist | scripts/check_passthrough.py |
 | scan | chains of at most 500 flops, flushed | partition 16 chains of 350 to 351; top 24 chains (4 on `apb_clk`) of 172 to 476; both flushed, a broken chain rejected at each level | scripts/scan_flush.sh |
-| partition utilization | 54% | 52.3% on the routed partition after its ECO, 50.7% at global placement: **open** until the frozen outline (281.2 x 130 um, doc/spec.rst) is built | scripts/check_floorplan.py |
+| partition utilization | 54% | 52.3% at global placement on the frozen outline (281.2 x 130 um), inside the check's 3% tolerance; the routed partition of the ECO run is still 290 um wide | scripts/check_floorplan.py, runs/lisp_pipe_outline.rst |
 | channels | plain, at most 12 um | 10 um | scripts/check_floorplan.py |
 | mutants | 85% of 30, 70% of 20 control | partition 27 of 30 and 18 of 20 (ECO run); top 29 of 30 (after the token change) | `signoff` mutants |
 | coverage | 90% of lines and branches | partition passes (ECO run); top 100% and 100% (commit `318d736`) | `signoff` coverage |
@@ -90,7 +90,8 @@ signal slew, its IR drop at the root's delay buffers and a setup miss of
 5% derates), the scan-out ports on the edge opposite their chains, its timing
 at placement (the bucket reset fanout and the punt grant), routing and
 sign-off; power and IR at the top; the SRAM clock lead of 50 ps at FF; and
-the frozen outline, which the databases of this pass do not use yet.
+the routed partition on the frozen outline, which is built through global
+routing with a new tree for the ungated registers (runs/lisp_pipe_outline.rst).
 
 RTL freeze: the RTL is frozen at commit `81c17a8`, the last commit that
 changed `rtl/`. The routed partition after its ECO holds 3,889.0 um2 of
