@@ -144,6 +144,28 @@ The first route took 28 minutes, of which pin access took 3, and the
 incremental route after ``repair_design`` (15 buffers) 36 more, one block
 of 30 iterations with no rule left to drop.
 
+The setup repair then spent 30 minutes on 238 endpoints, most of them scan
+hops that the flow times with ``scan_en`` free, and the hold repair added 26
+buffers::
+
+       Iter   | Removed | Resized | Inserted | Cloned |  Pin  |   Area   |    WNS   |   StTNS    |   EnTNS    |  Viol  |  Worst
+        final |      48 |     185 |        1 |      0 |     0 |    -0.0% |  -67.141 |   -12270.6 |     -313.0 |     11 | g_pipe\[3\].u_pipe/hdr_ready
+    [INFO RSZ-0046] Found 1196 endpoints with hold violations.
+        final |       0 |      26 |            0 |    +0.0% |  -3.564 |  -9.600 | g_pipe[1].u_pipe/scan_in[15]
+
+Legalising the repair moved 756 new cells into their fences. The last
+incremental route, over the nets that legalisation moved, was still in the
+maze router of its congestion iterations (``mazeRouteMSMD``) after 70
+minutes, and is the figure that this record lacks.
+
+For the next top pass, the setup repair of the flow's stages should run with
+``scan_en`` held low and the hold repair with it free, since shift runs at
+10 ns in sign-off and the scan hops cost the repair most of its time. The
+global route's congestion iterations at the top take about 25 minutes a
+block; a top without the single overflow at the partition's north edge
+(x 206 um) would skip them.
+
+
 Not run
 -------
 

@@ -59,3 +59,5 @@ lisp_pipe_outline,lisp_pipe,cts,10.4,0.0,9.8,,not run,19235,"ungated registers t
 lisp_pipe_outline,lisp_pipe,global_route,-175.7,-30582.3,-54.5,,not run,,"same tree, before repair; stopped during hold repair"
 lisp_pipe_outline,lisp_pipe,cts,10.5,0.0,9.8,,not run,19157,"ungated registers moved to taps after the tree: slew 46.6 ps TT, 0 pins over 60, skew 103.2 ps SS, 12 port registers over 45 ps, SRAM lead 29.8 ps FF (RLOC), drop 0.84%"
 lisp_pipe_outline,lisp_pipe,global_route,15.3,0.0,7.0,0,not run,19294,"after repair, before repair -95.5/-71.7 ps; global-route estimate: slew 53.0 ps TT, 0 pins over 60, 3 port registers over 45 ps, SRAM lead 22.7 ps FF (locator)"
+lisp_engine_route,lisp_engine,global_route,-352.2,-6657.4,-19.8,1,not run,,"short clock nets without the double-spacing rule; before the stage's repair"
+lisp_engine_route,lisp_engine,global_route,-67.1,-313.0,-3.6,1,not run,,"the repair's own figures before the last incremental route; 48 buffers removed, 185 cells resized, 26 hold buffers"

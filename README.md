@@ -20,13 +20,19 @@ setup miss of 1 ps remain open. The top is placed on its designed floorplan
 against the partition's views after the ECO, its scan chains run north to
 south as the plan's ports do and are flushed, its clock tree (bands fed by a
 tree, a tap per band, partition pins led by 380 ps) is built and repaired,
-and it is globally routed; its detailed routing, GDS and sign-off are the
-next work. The RTL is frozen at commit `81c17a8`.
+and it is globally routed with its repair; its detailed routing, GDS and
+sign-off are the next work. The partition's next pass, on the outline that
+RTL freeze derives and with a new tree for its ungated registers, is built
+through global routing; the databases of the top in this README still use
+the 290 um partition of the ECO run. The RTL is frozen at commit `81c17a8`.
 
 ## Targets and results
 
-Figures come from commit `dc3cb79` (the top rebuilt on the partition's ECO
-views with its chains as stripes, runs/lisp_engine_route.rst), from `61fc49b` (the partition's ECO on its second routed
+Figures come from commit `402b4fd` (the top's global route with its repair,
+runs/lisp_engine_route.rst), from `6a35dc1` (the partition on the frozen
+outline through global route, runs/lisp_pipe_outline.rst), from `dc3cb79`
+(the top rebuilt on the partition's ECO views with its chains as stripes,
+runs/lisp_engine_route.rst), from `61fc49b` (the partition's ECO on its second routed
 run, runs/lisp_pipe_eco.rst and runs/lisp_pipe_signoff.rst, "ECO run"), from
 `07dc5ae` (the top's placement and clock tree, runs/lisp_engine_clock.rst), from `60302f5` (the
 partition's second routed run, runs/lisp_pipe_clock.rst) and `81c17a8` (the
@@ -48,10 +54,10 @@ so all timing figures below are estimates.
 | `lisp_pipe` equivalence, gate-level sim, coverage, bench | pass | pass | runs/lisp_pipe_signoff.rst, ECO run |
 | `lisp_pipe` LVS and routing rules | clean | pass, no routing violation (ECO run) | runs/lisp_pipe_signoff.rst |
 | `lisp_pipe` DRC | clean | passes on the 76 of 377 windows that the deck drew (ECO run) | runs/lisp_pipe_signoff.rst |
-| `lisp_engine` setup at placement | about -45 ps | -232.3 ps on the placement estimate (partition views after its ECO); -207.8 ps on the layer-aware global-route estimate (`81c17a8`): **open** | runs/lisp_engine_route.rst, runs/lisp_engine_place_repair.rst |
+| `lisp_engine` setup at placement | about -45 ps | -232.3 ps on the placement estimate (partition views after its ECO); -207.8 ps on the layer-aware global-route estimate (`81c17a8`), best -142.1 ps: **open**, missed after three attempts (signoff/pending) | runs/lisp_engine_route.rst, runs/lisp_engine_place_repair.rst |
 | `lisp_engine` clock tree | spine with a tap per channel | bands fed by a tree: bands 1,374.6 to 1,394.6 ps, partition pins 984.0 to 1,004.9 ps, lead 369.7 to 410.6 ps against 380 (SS, placement parasitics) | runs/lisp_engine_route.rst |
 | `lisp_engine` after the tree's repair | no violation | hold -49.1 ps after 10,353 hold buffers (about half on scan shift paths); setup -549.6 ps on scan hops that the flow times with `scan_en` free: **open** | runs/lisp_engine_route.rst |
-| `lisp_engine` at global route | no overflow, no violation | one gcell with an overflow of 1, left to the detailed router; before the stage's repair setup -349.0 ps, hold -32.1 ps: **open**, repair not finished | runs/lisp_engine_route.rst |
+| `lisp_engine` at global route | no overflow, no violation | one gcell with an overflow of 1, left to the detailed router; before the stage's repair setup -352.2 ps, hold -19.8 ps; the repair's own last figures setup -67.1 ps (`hdr_ready` of partition 3) and hold -3.6 ps after 26 hold buffers: **open** | runs/lisp_engine_route.rst |
 | SRAM clock lead at FF | at least 50 ps | 29.8 ps (RLOC SRAM) and 46.3 ps (map-cache SRAM) after the tree on the frozen outline, 22.2 ps (RLOC SRAM) on the routed partition's tree: **open** | runs/lisp_pipe_outline.rst, runs/lisp_pipe_clock.rst |
 | cells, partition | about 25,000 (estimate) | 18,051 standard cells at synthesis, 5,606 flops | signoff figures |
 | cells, top | about 18,000 (estimate) | 38,520 standard cells at synthesis, review case R6 | runs/lisp_engine_reset.rst |
