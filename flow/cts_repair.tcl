@@ -1,5 +1,6 @@
 read_db $::env(IN)
 source [file dirname [info script]]/load_corners.tcl
+source [file dirname [info script]]/repair.tcl
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
@@ -30,15 +31,11 @@ foreach sdc $::env(SDC_FILES) {
 }
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-puts "cts: before repair"
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+report_repair_slack "cts: before repair"
 
 # repair at both corners
 repair_design
-repair_timing -setup -hold -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) \
-  -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+repair_setup_then_hold
 
 # a level may legalise without the site of padding on each side (REPAIR_PADDING), where its fences are too full for it
 set padding [expr {[info exists ::env(REPAIR_PADDING)] ? $::env(REPAIR_PADDING) : 1}]
@@ -49,9 +46,6 @@ detailed_placement -incremental {*}$::dpl_args
 check_placement -verbose
 
 estimate_parasitics -placement
-puts "cts: after repair"
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+report_repair_slack "cts: after repair"
 report_design_area
 write_db $::env(OUT)

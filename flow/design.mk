@@ -128,6 +128,25 @@ $(DIR)/$(DESIGN).lef: $(DIR)/abstract.hash
 	    || { tail -30 $(LOGS)/4_abstract_$$corner.log; exit 1; }; \
 	done
 
+# views of the block after its clock tree and repair, placement parasitics, one corner a session, in a folder of their
+# own: a level above can be built on them while the block is routed; sign-off reads the routed views (views)
+.PHONY: cts_views
+CTS_VIEW_DIR := $(BUILD)/$(DESIGN)_cts_views
+cts_views: $(CTS_VIEW_DIR)/$(DESIGN).lef
+
+$(DIR)/cts_views.hash: $(DIR)/4_cts.odb FORCE
+	@$(STAMP) $@ --files $(DIR)/4_cts.odb flow/abstract.tcl flow/constant_outputs.tcl flow/load.tcl flow/load_timing.tcl \
+	  $(SDC_FILES) /opt/signoff/sdc.tcl --vars $(call settings,$(PLACE_VARS))
+
+$(CTS_VIEW_DIR)/$(DESIGN).lef: $(DIR)/cts_views.hash
+	mkdir -p $(CTS_VIEW_DIR)
+	for corner in $(ABSTRACT_CORNERS); do \
+	  env $(call settings,$(PLACE_VARS)) KIT_TCL=$(KIT_DIR)/kit.tcl PLATFORM_DIR=$(PLATFORM_DIR) \
+	    IN=$(DIR)/4_cts.odb CORNER=$$corner CLOCK_TREE=1 OUT_DIR=$(CTS_VIEW_DIR) REPORT_DIR=$(REPORTS) \
+	    $(OPENROAD_RUN) flow/abstract.tcl > $(LOGS)/4_cts_views_$$corner.log 2>&1 \
+	    || { tail -30 $(LOGS)/4_cts_views_$$corner.log; exit 1; }; \
+	done
+
 # checks for CI on the globally placed database
 .PHONY: ci_checks ci_checks_bad check_floorplan check_floorplan_bad image
 CHECK_VARS := DESIGN SDC_FILES MACRO_LEFS MACRO_LIBS
@@ -210,7 +229,7 @@ $(DIR)/4_1_cts.odb: $(DIR)/4_1_cts.hash
 	  || (tail -30 $(LOGS)/4_1_cts.log; exit 1)
 
 $(DIR)/4_cts.hash: $(DIR)/4_1_cts.odb FORCE
-	@$(STAMP) $@ --files $(DIR)/4_1_cts.odb flow/cts_repair.tcl flow/load_corners.tcl $(PLACE_HOOKS) $(SDC_FILES) /opt/signoff/sdc.tcl \
+	@$(STAMP) $@ --files $(DIR)/4_1_cts.odb flow/cts_repair.tcl flow/repair.tcl flow/load_corners.tcl $(PLACE_HOOKS) $(SDC_FILES) /opt/signoff/sdc.tcl \
 	  --vars $(call settings,$(CTS_VARS))
 
 $(DIR)/4_cts.odb: $(DIR)/4_cts.hash
@@ -234,7 +253,10 @@ clock_report:
 	cat $(REPORTS)/$(CLOCK_STAGE)_clock.txt
 
 # global route with repair, then detailed route
-GRT_VARS := $(CTS_VARS) ROUTING_ADJUSTMENT
+GRT_VARS := $(CTS_VARS) ROUTING_ADJUSTMENT GRT_INCREMENTAL_ARGS
+# the router's options for its incremental routes after each repair; global_route sets its congestion iterations
+# (50 unless given) and -allow_congestion afresh at every call, so they are passed to each
+GRT_INCREMENTAL_ARGS ?= -congestion_iterations 30
 ROUTE_VARS := DESIGN SIGNAL_LAYERS CLOCK_LAYERS ROUTE_END_ITER
 FINISH_VARS := DESIGN FILL_CELLS
 .PHONY: global_route route final gds views final_report
@@ -246,7 +268,7 @@ gds: $(DIR)/6_final.gds
 views: $(DIR)/6_views.done
 
 $(DIR)/5_1_grt.hash: $(DIR)/4_cts.odb FORCE
-	@$(STAMP) $@ --files $(DIR)/4_cts.odb flow/global_route.tcl flow/load_corners.tcl $(PLACE_HOOKS) $(SDC_FILES) /opt/signoff/sdc.tcl \
+	@$(STAMP) $@ --files $(DIR)/4_cts.odb flow/global_route.tcl flow/repair.tcl flow/load_corners.tcl $(PLACE_HOOKS) $(SDC_FILES) /opt/signoff/sdc.tcl \
 	  --vars $(call settings,$(GRT_VARS))
 
 $(DIR)/5_1_grt.odb: $(DIR)/5_1_grt.hash

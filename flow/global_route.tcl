@@ -1,5 +1,6 @@
 read_db $::env(IN)
 source [file dirname [info script]]/load_corners.tcl
+source [file dirname [info script]]/repair.tcl
 set ::clock_tree_built 1
 foreach sdc $::env(SDC_FILES) {
   read_sdc $sdc
@@ -36,23 +37,19 @@ set grt_args [expr {[info exists ::env(GRT_ARGS)] ? $::env(GRT_ARGS) : ""}]
 global_route -congestion_report_file $::env(REPORT_DIR)/5_1_congestion.rpt -congestion_iterations 30 {*}$grt_args
 
 estimate_parasitics -global_routing
-puts "global_route: before repair"
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+report_repair_slack "global_route: before repair"
 
 # repair at global route
 repair_design
 global_route -start_incremental
 legalise
-global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/5_1_congestion_repair_design.rpt
+global_route -end_incremental {*}$::env(GRT_INCREMENTAL_ARGS) -congestion_report_file $::env(REPORT_DIR)/5_1_congestion_repair_design.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -hold -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) \
-  -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+repair_setup_then_hold
 global_route -start_incremental
 legalise
-global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/5_1_congestion_repair_timing.rpt
+global_route -end_incremental {*}$::env(GRT_INCREMENTAL_ARGS) -congestion_report_file $::env(REPORT_DIR)/5_1_congestion_repair_timing.rpt
 check_placement -verbose
 
 # antennas
@@ -60,9 +57,6 @@ check_placement -verbose
 check_antennas
 
 estimate_parasitics -global_routing
-puts "global_route: after repair"
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+report_repair_slack "global_route: after repair"
 report_design_area
 write_db $::env(OUT)

@@ -6,8 +6,11 @@ BLACKBOXES = lisp_pipe
 SLANG_KEEP_HIERARCHY = 1
 MACRO_NAMES = fakeram7_64x256 fakeram_256x128 fakeram_256x64
 BLOCK_DIR = $(BUILD)/lisp_pipe
-BLOCK_LEFS = $(BLOCK_DIR)/lisp_pipe.lef
-BLOCK_LIBS = $(BLOCK_DIR)/lisp_pipe_SS.lib
+# the top is built on the partition's views after its clock tree and repair (make lisp_pipe-cts_views), so that it can
+# start while the partition is routed; sign-off and flat timing read the routed partition (signoff/lisp_engine.toml)
+BLOCK_VIEW_DIR = $(BUILD)/lisp_pipe_cts_views
+BLOCK_LEFS = $(BLOCK_VIEW_DIR)/lisp_pipe.lef
+BLOCK_LIBS = $(BLOCK_VIEW_DIR)/lisp_pipe_SS.lib
 BLOCK_DEPS = $(BLOCK_LEFS)
 CLOCK_PERIOD_PS = 909
 MAX_SLVT_PCT = 32
@@ -15,8 +18,9 @@ COUNT_GROUPS = --group "FIFO flops=u_punt_path\..*u_fifo\." --group "pass-throug
   --group "counters=^u_stat_counters\."
 
 # floorplan
-# eight 130 um partitions, seven 10 um channels, a 30 um north and a 12 um south region
-CORE_WIDTH = 300
+# eight 130 um partitions, seven 10 um channels, a 30 um north and a 12 um south region; the partition's 281.2 um and
+# its two 5 um port-buffer strips give the die width at RTL freeze (doc/spec.rst, "Outline at RTL freeze")
+CORE_WIDTH = 291.2
 CORE_HEIGHT = 1152
 CORE_MARGIN_X = 0.54
 CORE_MARGIN_Y = 1.08
@@ -48,6 +52,9 @@ CRITICAL_NETS_PERCENT = 10
 
 # timing at placement, with a global route for the wire layers
 REPORT_TIMING_TCL = flow/top_timing.tcl
+
+# the detailed router's result depends on the thread count, so every stage runs with seven, beside the partition's eight
+override THREADS := 7
 
 # checks
 CHECK_FLOORPLAN_ARGS = --max-layer M7 --channel-max 12 --north-height $(NORTH_REGION) --south-height $(SOUTH_REGION) \
@@ -94,6 +101,9 @@ HOLD_BUFFER_PERCENT = 15
 # (GRT-0116), so the global route goes on with it and the detailed router clears it
 ROUTING_ADJUSTMENT = 0.08
 $(DIR)/5_1_grt.hash $(DIR)/5_1_grt.odb: private GRT_ARGS += -allow_congestion
+# each block of congestion iterations takes about 25 minutes at the top while that gcell stays over, and the incremental
+# route after the repair had not ended after 2 hours at 50 iterations without -allow_congestion (runs/lisp_engine_route.rst)
+GRT_INCREMENTAL_ARGS = -congestion_iterations 5 -allow_congestion
 # the tree's non-default rule comes off the top's short clock nets before global routing (flow/top_route_ndr.tcl)
 $(DIR)/5_1_grt.hash $(DIR)/5_1_grt.odb: private PLACE_HOOKS += flow/top_route_ndr.tcl
 ROUTE_END_ITER = 16
