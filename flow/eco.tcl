@@ -178,7 +178,10 @@ if {![file exists $report]} {
 set handle [open $report]
 foreach line [split [read $handle] "\n"] {
   foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
-    set name [string map {\\ ""} $name]
+    # the report writes names as the database holds them, hierarchical brackets escaped
+    if {[$block findNet $name] eq "NULL"} {
+      set name [string map {\\ ""} $name]
+    }
     if {$name ne "VSS" && $name ne "VDD"} {
       lappend reroute $name
     }
