@@ -200,6 +200,81 @@ A version that left the nearest group of a split net on the net at any
 distance kept the punt record registers 80 um from their driver and read
 128.8 ps on ``punt_data[4]_reg`` at SS, with 18 pins over 60 ps at TT.
 
+Routed pass
+-----------
+
+The machine's build cache was empty, so the partition was rebuilt from
+synthesis at commit ``3be7833`` (the flow of ``8f607aa`` with the ECO's
+net lookup fixed), at eight threads, and taken through detailed routing,
+the ECO, fill, GDS, its routed views and a whole ``signoff`` run. The flow's
+setup repair now runs with ``scan_en`` held low and its hold repair with it
+free (``flow/repair.tcl``); the tree and the global route read as in the
+estimate above (after the tree's repair setup +10.5 ps, hold +9.8 ps; at
+global route before its repair -95.5/-71.7 ps, after it +15.3/+7.0 ps).
+
+.. image:: lisp_pipe_frozen_routed.png
+
+Stage times at eight threads: synthesis to scan 2.3 minutes, tree and
+repair 5.5, global route with repair about 8, detailed route 26.4 (peak
+17.6 GB, 2 violations left), ECO 26.7.
+
+The ECO's first run stopped: the router's report names nets as the
+database holds them, with hierarchical brackets escaped
+(``g_level\[5\].u_level.row_data\[163\]``), and the stage stripped the
+backslashes before its lookup. It now looks the name up as written first.
+It then read::
+
+    eco: round 1, 134 endpoints under the margin, 134 buffers
+    eco: round 2, 3 endpoints under the margin, 3 buffers
+    eco: 137 hold buffers
+    eco: 27676 nets rerouted
+    [INFO DRT-0199]   Number of violations = 0.
+    eco: after
+    worst slack max 12.91
+    worst slack min 5.86
+
+The final stage's report on the extracted parasitics, one corner a
+session (``make lisp_pipe-final_report``)::
+
+    corner  setup    hold
+    SS      +12.9    +7.2
+    TT      +85.1   +10.3
+    FF     +128.4    +5.7
+
+Clock report on the same parasitics (``scripts/clock_report.tcl``)::
+
+    corner SS, 5606 register clock pins
+      latency (late) min 375.6 max 526.7 mean 414.9 ps, skew 151.1 ps
+    corner TT, 5606 register clock pins
+      clock-pin slew max 60.4 ps at dip_at[518]_reg/CLK, mean 21.6 ps, 1 pins over 60 ps
+    corner FF, 11 SRAM clock pins
+      u_loc_select.u_sram.u_macro   late 195.3 ps, earliest launch 223.4 ps, lead 28.1 ps
+      u_rloc_table.u_sram.u_macro   late 179.2 ps, earliest launch 223.4 ps, lead 44.1 ps
+      (the other nine 68.5 to 124.8 ps)
+
+``signoff run signoff/lisp_pipe.toml -j 8 --record`` (all checks, drc
+included, 7 minutes) then read::
+
+    SIGNOFF OPEN lisp_pipe (not signed off): 26 passed; open: clocks, electrical
+    setup_slack_ns=0.012912 hold_slack_ns=0.005859 cell_area_um2=3879.7 power_mw=66.573
+    drop/VDD 0.73229 % (at most 1), 5.13 mV at sram_clock_feed_10 (158.382, 85.59)
+    drop/VSS 0.74557 % (at most 1), 5.22 mV at sram_clock_feed_1 (121.014, 112.86)
+    fail port_skew/func/SS/clk: 0.054891 ns (at most 0.04545), punt_data[17]_reg/CLK at 0.4406,
+         mean 0.3858; 12 of 1299 port registers over
+    fail slew/func/TT: 60.441 ps (at most 60), dip_at[518]_reg/CLK; 1 of 5606 pins over
+    fail slew/func/SS: 9 pins over; worst bus_staged[23]_reg/D 0.3498 ns (at most 0.32)
+
+Against the ECO run on the 290 um partition, setup went from -1.0 to
++12.9 ps, the static drop from 1.196% to 0.73% (the root's delay chain is
+gone), clock-pin slew at TT from 285.5 ps on 50 pins to 60.44 ps on one,
+port-register skew from 154 ps on 10 registers to 54.9 ps on 12, and the
+signal slew from 11 pins to 9. The ``ir`` and ``slack`` rows were taken off
+the pending list, since nothing failed under them, and the figures were
+recorded in ``runs/signoff.csv``. The deck ran on 76 of the die's 377
+windows, as the run's own note says. Still open: the one clock pin at
+60.44 ps, the 12 port registers, the 9 slew pins and the SRAM lead at FF
+(28.1 ps on the locator SRAM, 44.1 on the RLOC SRAM).
+
 Open
 ----
 

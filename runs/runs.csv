@@ -61,3 +61,6 @@ lisp_pipe_outline,lisp_pipe,cts,10.5,0.0,9.8,,not run,19157,"ungated registers m
 lisp_pipe_outline,lisp_pipe,global_route,15.3,0.0,7.0,0,not run,19294,"after repair, before repair -95.5/-71.7 ps; global-route estimate: slew 53.0 ps TT, 0 pins over 60, 3 port registers over 45 ps, SRAM lead 22.7 ps FF (locator)"
 lisp_engine_route,lisp_engine,global_route,-352.2,-6657.4,-19.8,1,not run,,"short clock nets without the double-spacing rule; before the stage's repair"
 lisp_engine_route,lisp_engine,global_route,-67.1,-313.0,-3.6,1,not run,,"the repair's own figures before the last incremental route; 48 buffers removed, 185 cells resized, 26 hold buffers"
+lisp_pipe_outline,lisp_pipe,route,,,,0,2,,"frozen outline rebuilt from synthesis at 3be7833; detailed route 26.4 min at 8 threads, 2 violations"
+lisp_pipe_outline,lisp_pipe,eco,12.9,0.0,5.9,,0,19304,"137 hold buffers, every net routed again, 0 violations"
+lisp_pipe_outline,lisp_pipe,signoff,12.9,0.0,5.9,0,0,3879.7,"SIGNOFF OPEN, 26 passed: open clocks (slew 60.44 ps on 1 pin, port skew 54.9 ps on 12), electrical (9 pins); IR 0.73%"
