@@ -28,7 +28,8 @@ the 290 um partition of the ECO run. The RTL is frozen at commit `81c17a8`.
 
 ## Targets and results
 
-Figures come from commit `402b4fd` (the top's global route with its repair,
+Figures come from commit `7f24bb1` (the partition on the frozen outline routed, filled and signed off,
+runs/lisp_pipe_outline.rst, "Routed pass"), from `402b4fd` (the top's global route with its repair,
 runs/lisp_engine_route.rst), from `6a35dc1` (the partition on the frozen
 outline through global route, runs/lisp_pipe_outline.rst), from `dc3cb79`
 (the top rebuilt on the partition's ECO views with its chains as stripes,
@@ -45,20 +46,20 @@ so all timing figures below are estimates.
 |---|---|---|---|
 | lookups per cycle per pipe | at least 0.999 | 1.0000 at both levels | bench `+test=workload` |
 | descriptor to header latency | at most 29 cycles | 27 at both levels | bench `+test=workload` |
-| `lisp_pipe` setup, routed, 5% OCV | no violation | -1.0 ps at SS on 1 of 13,644 endpoints (`hdr_ready` to `u_pipe_out.skid0_valid_reg`), met at TT and FF: **open** | runs/lisp_pipe_signoff.rst, ECO run |
-| `lisp_pipe` hold, routed | no violation | met at every corner in both modes (-38.5 ps at FF before the ECO) | runs/lisp_pipe_signoff.rst, ECO run |
-| `lisp_pipe` clock-pin slew at TT | at most 60 ps | 285.5 ps on 50 of 5,606 pins when routed: **open**; 53.0 ps, none over, at global route on the frozen outline (estimate) | runs/lisp_pipe_signoff.rst, ECO run; runs/lisp_pipe_outline.rst |
-| `lisp_pipe` port-register skew | at most 45 ps | 154 ps on 10 of 1,297 at SS when routed: **open**; 3 registers over (+51.1 ps) at global route on the frozen outline (estimate) | runs/lisp_pipe_signoff.rst, ECO run; runs/lisp_pipe_outline.rst |
-| `lisp_pipe` detailed route | no violation | 0 violations after the ECO's route | runs/lisp_pipe_eco.rst |
-| `lisp_pipe` static IR drop | at most 1.0% | 1.196% on VDD at the root's delay buffers when routed: **open**; 0.84% after the tree on the frozen outline, which has no such chain (OpenROAD's grid analysis, estimate) | runs/lisp_pipe_signoff.rst, ECO run; runs/lisp_pipe_outline.rst |
-| `lisp_pipe` equivalence, gate-level sim, coverage, bench | pass | pass | runs/lisp_pipe_signoff.rst, ECO run |
-| `lisp_pipe` LVS and routing rules | clean | pass, no routing violation (ECO run) | runs/lisp_pipe_signoff.rst |
-| `lisp_pipe` DRC | clean | passes on the 76 of 377 windows that the deck drew (ECO run) | runs/lisp_pipe_signoff.rst |
+| `lisp_pipe` setup, routed, 5% OCV | no violation | +12.9 ps at SS on the routed partition of the frozen outline, met at every corner in both modes (-1.0 ps on the 290 um partition of the ECO run) | runs/lisp_pipe_outline.rst, "Routed pass" |
+| `lisp_pipe` hold, routed | no violation | +5.9 ps, met at every corner in both modes, after 137 ECO hold buffers | runs/lisp_pipe_outline.rst, "Routed pass" |
+| `lisp_pipe` clock-pin slew at TT | at most 60 ps | 60.44 ps on 1 of 5,606 pins (`dip_at[518]_reg`) when routed: **open** (285.5 ps on 50 pins in the ECO run) | runs/lisp_pipe_outline.rst, "Routed pass" |
+| `lisp_pipe` port-register skew | at most 45 ps | 54.9 ps on 12 of 1,299 port registers at SS (`punt_data[17]_reg`, behind a split buffer): **open** (154 ps on 10 in the ECO run) | runs/lisp_pipe_outline.rst, "Routed pass" |
+| `lisp_pipe` detailed route | no violation | 0 violations after the ECO's route (2 after the first route) | runs/lisp_pipe_outline.rst, "Routed pass" |
+| `lisp_pipe` static IR drop | at most 1.0% | 0.732% on VDD and 0.746% on VSS (1.196% in the ECO run, whose tree had a delay chain at its root) | runs/lisp_pipe_outline.rst, "Routed pass" |
+| `lisp_pipe` equivalence, gate-level sim, coverage, bench | pass | pass; coverage 100% of lines and branches | runs/lisp_pipe_outline.rst, "Routed pass" |
+| `lisp_pipe` LVS and routing rules | clean | pass (metal and vias traced to the cells' pins; the kit has no LVS deck) | runs/lisp_pipe_outline.rst, "Routed pass" |
+| `lisp_pipe` DRC | clean | passes on the 76 of 377 windows that the deck drew | runs/lisp_pipe_outline.rst, "Routed pass" |
 | `lisp_engine` setup at placement | about -45 ps | -232.3 ps on the placement estimate (partition views after its ECO); -207.8 ps on the layer-aware global-route estimate (`81c17a8`), best -142.1 ps: **open**, missed after three attempts (signoff/pending) | runs/lisp_engine_route.rst, runs/lisp_engine_place_repair.rst |
 | `lisp_engine` clock tree | spine with a tap per channel | bands fed by a tree: bands 1,374.6 to 1,394.6 ps, partition pins 984.0 to 1,004.9 ps, lead 369.7 to 410.6 ps against 380 (SS, placement parasitics) | runs/lisp_engine_route.rst |
 | `lisp_engine` after the tree's repair | no violation | hold -49.1 ps after 10,353 hold buffers (about half on scan shift paths); setup -549.6 ps on scan hops that the flow times with `scan_en` free: **open** | runs/lisp_engine_route.rst |
 | `lisp_engine` at global route | no overflow, no violation | one gcell with an overflow of 1, left to the detailed router; before the stage's repair setup -352.2 ps, hold -19.8 ps; the repair's own last figures setup -67.1 ps (`hdr_ready` of partition 3) and hold -3.6 ps after 26 hold buffers: **open** | runs/lisp_engine_route.rst |
-| SRAM clock lead at FF | at least 50 ps | 29.8 ps (RLOC SRAM) and 46.3 ps (map-cache SRAM) after the tree on the frozen outline, 22.2 ps (RLOC SRAM) on the routed partition's tree: **open** | runs/lisp_pipe_outline.rst, runs/lisp_pipe_clock.rst |
+| SRAM clock lead at FF | at least 50 ps | 28.1 ps (locator SRAM) and 44.1 ps (RLOC SRAM) on the routed partition of the frozen outline, 68.5 ps and more on the other nine: **open** | runs/lisp_pipe_outline.rst, "Routed pass" |
 | cells, partition | about 25,000 (estimate) | 18,051 standard cells at synthesis, 5,606 flops | signoff figures |
 | cells, top | about 18,000 (estimate) | 38,520 standard cells at synthesis, review case R6 | runs/lisp_engine_reset.rst |
 | SRAM macros | 88 | 88 | synthesis |
@@ -66,10 +67,10 @@ so all timing figures below are estimates.
 | withdrawn cells | none in any netlist | none at synthesis | scripts/check_withdrawn.py |
 | pass-through | exactly two flop stages | two on all 512 bits, synthesized netlist | scripts/check_passthrough.py |
 | scan | chains of at most 500 flops, flushed | partition 16 chains of 350 to 351; top 24 chains (4 on `apb_clk`) of 172 to 476; both flushed, a broken chain rejected at each level | scripts/scan_flush.sh |
-| partition utilization | 54% | 52.3% at global placement on the frozen outline (281.2 x 130 um), inside the check's 3% tolerance; the routed partition of the ECO run is still 290 um wide | scripts/check_floorplan.py, runs/lisp_pipe_outline.rst |
+| partition utilization | 54% | 52.3% at global placement on the frozen outline (281.2 x 130 um), inside the check's 3% tolerance; 54% of the core after the ECO (flow's report) | runs/lisp_pipe_outline.rst |
 | channels | plain, at most 12 um | 10 um | scripts/check_floorplan.py |
-| mutants | 85% of 30, 70% of 20 control | partition 27 of 30 and 18 of 20 (ECO run); top 29 of 30 (after the token change) | `signoff` mutants |
-| coverage | 90% of lines and branches | partition passes (ECO run); top 100% and 100% (commit `318d736`) | `signoff` coverage |
+| mutants | 85% of 30, 70% of 20 control | partition 27 of 30 and 18 of 20 (routed pass); top 29 of 30 (after the token change) | `signoff` mutants |
+| coverage | 90% of lines and branches | partition 100% and 100% (routed pass); top 100% and 100% (commit `318d736`) | `signoff` coverage |
 | four-state reset | no control output unknown | none unknown, synthesized netlists | scripts/run_four_state.sh |
 | static IR drop, top | 2.0% | not run; bump sites on the M9 straps, 50 um apart on each rail (`make bumps`) | signoff/lisp_engine.bumps.toml |
 | top routed, DRC, LVS | clean | not run | |
