@@ -93,8 +93,9 @@ CTS_CLUSTER_DIAMETER = 50
 CTS_GATE_CELL = ICGx2_ASAP7_75t_L
 SETUP_MARGIN = 10
 HOLD_MARGIN = 10
-# hold buffers up to 15% of the cells; the tree's repair placed 10,353, about half of them on scan shift paths
-HOLD_BUFFER_PERCENT = 15
+# hold buffers up to 22% of the cells; at 15% the tree's repair stopped at its cap with 10,772 buffers and hold at
+# -111.4 ps, the worst on scan inputs of the punt FIFOs
+HOLD_BUFFER_PERCENT = 22
 
 # routing and finish
 # at 0.10 and at 0.08 one gcell of the north region (x 206 um) kept an overflow of 1 after the tree's repair

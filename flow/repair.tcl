@@ -28,5 +28,13 @@ proc repair_setup_then_hold {} {
   if {[llength $scan_en]} {
     unset_case_analysis $scan_en
   }
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+  # at its cap of hold buffers the repair stops with RSZ-0060; the buffers placed so far stay, the stage goes on, and
+  # its report after the repair gives the hold that is left
+  if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)} \
+         message]} {
+    if {![string match *RSZ-0060* $message]} {
+      error $message
+    }
+    puts "repair: hold repair stopped at its cap of $::env(HOLD_BUFFER_PERCENT)% of the instances in buffers (RSZ-0060)"
+  }
 }
