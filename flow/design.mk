@@ -253,6 +253,8 @@ clock_report:
 	cat $(REPORTS)/$(CLOCK_STAGE)_clock.txt
 
 # global route with repair, then detailed route
+# a level may replace the stage's script
+GRT_TCL ?= flow/global_route.tcl
 GRT_VARS := $(CTS_VARS) ROUTING_ADJUSTMENT GRT_INCREMENTAL_ARGS
 # the router's options for its incremental routes after each repair; global_route sets its congestion iterations
 # (50 unless given) and -allow_congestion afresh at every call, so they are passed to each
@@ -268,13 +270,13 @@ gds: $(DIR)/6_final.gds
 views: $(DIR)/6_views.done
 
 $(DIR)/5_1_grt.hash: $(DIR)/4_cts.odb FORCE
-	@$(STAMP) $@ --files $(DIR)/4_cts.odb flow/global_route.tcl flow/repair.tcl flow/load_corners.tcl $(PLACE_HOOKS) $(SDC_FILES) /opt/signoff/sdc.tcl \
+	@$(STAMP) $@ --files $(DIR)/4_cts.odb $(GRT_TCL) flow/repair.tcl flow/load_corners.tcl $(PLACE_HOOKS) $(SDC_FILES) /opt/signoff/sdc.tcl \
 	  --vars $(call settings,$(GRT_VARS))
 
 $(DIR)/5_1_grt.odb: $(DIR)/5_1_grt.hash
 	env $(call settings,$(GRT_VARS)) KIT_TCL=$(KIT_DIR)/kit.tcl PLATFORM_DIR=$(PLATFORM_DIR) \
 	  IN=$(DIR)/4_cts.odb OUT=$@ REPORT_DIR=$(REPORTS) \
-	  $(OPENROAD_RUN) flow/global_route.tcl > $(LOGS)/5_1_grt.log 2>&1 \
+	  $(OPENROAD_RUN) $(GRT_TCL) > $(LOGS)/5_1_grt.log 2>&1 \
 	  || (tail -30 $(LOGS)/5_1_grt.log; exit 1)
 
 $(DIR)/5_route.hash: $(DIR)/5_1_grt.odb FORCE

@@ -107,7 +107,11 @@ $(DIR)/5_1_grt.hash $(DIR)/5_1_grt.odb: private GRT_ARGS += -allow_congestion
 GRT_INCREMENTAL_ARGS = -congestion_iterations 5 -allow_congestion
 # the tree's non-default rule comes off the top's short clock nets before global routing (flow/top_route_ndr.tcl)
 $(DIR)/5_1_grt.hash $(DIR)/5_1_grt.odb: private PLACE_HOOKS += flow/top_route_ndr.tcl
-ROUTE_END_ITER = 16
+# the top's global route: ten congestion iterations and hold repair only (flow/top_global_route.tcl); with the
+# 291.2 um die the first route left 633 gcells of the north region over capacity (902 in all, x 160 to 260 um)
+GRT_TCL = flow/top_global_route.tcl
+# the detailed router's iterations are bounded so that the top reaches GDS in the session's time
+ROUTE_END_ITER = 12
 # hold margin of the repair on the routed block, with room left for flat timing at the top
 ECO_HOLD_MARGIN = 15
 FILL_CELLS = $(foreach flavour,R L SL,FILLERxp5_ASAP7_75t_$(flavour) FILLER_ASAP7_75t_$(flavour) DECAPx1_ASAP7_75t_$(flavour) \

@@ -1,0 +1,66 @@
+# the top's global route: the route, hold repair and an incremental route
+read_db $::env(IN)
+source [file dirname [info script]]/load_corners.tcl
+source [file dirname [info script]]/repair.tcl
+set ::clock_tree_built 1
+foreach sdc $::env(SDC_FILES) {
+  read_sdc $sdc
+}
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use {*/DFFHQx4* */DFFLQ* */ICGx*DC*}
+set_max_fanout 24 [current_design]
+
+# a level's own placement procedures: the top moves new cells off its partitions and into its fences before each
+# legalisation; the partition has none
+set ::dpl_args {}
+if {[info exists ::env(PLACE_HOOKS)]} {
+  foreach hook $::env(PLACE_HOOKS) {
+    source $hook
+  }
+  set ::dpl_args $::env(DPL_ARGS)
+}
+proc legalise {} {
+  if {[llength [info procs move_off_partitions]]} {
+    move_off_partitions
+    fence_new_cells
+  }
+  detailed_placement {*}$::dpl_args
+}
+
+# routing resources
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(ROUTING_ADJUSTMENT)
+pin_access
+# the top's first route ends with its north region over capacity after any number of congestion iterations
+# (runs/lisp_engine_route.rst), at about a minute each, so it takes ten and leaves the rest to the detailed router
+set grt_args [expr {[info exists ::env(GRT_ARGS)] ? $::env(GRT_ARGS) : ""}]
+global_route -congestion_report_file $::env(REPORT_DIR)/5_1_congestion.rpt -congestion_iterations 10 {*}$grt_args
+
+estimate_parasitics -global_routing
+report_repair_slack "global_route: before repair"
+
+# hold repair only: the top's setup misses lie on paths that placement sets (signoff/pending,
+# placement_wns_lisp_engine), and the previous pass's setup repair at this stage took 30 minutes without closing them
+if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)} \
+       message]} {
+  if {![string match *RSZ-0060* $message]} {
+    error $message
+  }
+  puts "global_route: hold repair stopped at its cap of $::env(HOLD_BUFFER_PERCENT)% of the instances in buffers (RSZ-0060)"
+}
+global_route -start_incremental
+legalise
+global_route -end_incremental {*}$::env(GRT_INCREMENTAL_ARGS) \
+  -congestion_report_file $::env(REPORT_DIR)/5_1_congestion_repair_timing.rpt
+check_placement -verbose
+
+# antennas
+# the kit's technology LEF has no antenna rules and the library no diode, so there is nothing to repair
+check_antennas
+
+estimate_parasitics -global_routing
+report_repair_slack "global_route: after repair"
+report_design_area
+write_db $::env(OUT)
