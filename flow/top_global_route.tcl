@@ -43,6 +43,9 @@ report_repair_slack "global_route: before repair"
 
 # hold repair only: the top's setup misses lie on paths that placement sets (signoff/pending,
 # placement_wns_lisp_engine), and the previous pass's setup repair at this stage took 30 minutes without closing them
+# with global-route parasitics the repair routes the die again after every buffer (updateDirtyRoutes), and with the
+# north region over capacity it had placed none after 17 minutes; it works on the placement estimate instead
+estimate_parasitics -placement
 if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)} \
        message]} {
   if {![string match *RSZ-0060* $message]} {
