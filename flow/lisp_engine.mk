@@ -53,8 +53,10 @@ CRITICAL_NETS_PERCENT = 10
 # timing at placement, with a global route for the wire layers
 REPORT_TIMING_TCL = flow/top_timing.tcl
 
-# the detailed router's result depends on the thread count, so every stage runs with seven, beside the partition's eight
+# the detailed router's result depends on the thread count, so every stage runs with seven, beside the partition's eight,
+# and the detailed route, which runs once the partition is done, with fourteen
 override THREADS := 7
+$(DIR)/5_route.odb: private override THREADS := 14
 
 # checks
 CHECK_FLOORPLAN_ARGS = --max-layer M7 --channel-max 12 --north-height $(NORTH_REGION) --south-height $(SOUTH_REGION) \
