@@ -1,4 +1,4 @@
-# the top's global route: the route, hold repair and an incremental route
+# the top's global route: the route alone
 read_db $::env(IN)
 source [file dirname [info script]]/load_corners.tcl
 source [file dirname [info script]]/repair.tcl
@@ -39,31 +39,17 @@ set grt_args [expr {[info exists ::env(GRT_ARGS)] ? $::env(GRT_ARGS) : ""}]
 global_route -congestion_report_file $::env(REPORT_DIR)/5_1_congestion.rpt -congestion_iterations 10 {*}$grt_args
 
 estimate_parasitics -global_routing
-report_repair_slack "global_route: before repair"
+report_repair_slack "global_route: after the route"
 
-# hold repair only: the top's setup misses lie on paths that placement sets (signoff/pending,
-# placement_wns_lisp_engine), and the previous pass's setup repair at this stage took 30 minutes without closing them
-# with global-route parasitics the repair routes the die again after every buffer (updateDirtyRoutes), and with the
-# north region over capacity it had placed none after 17 minutes; it works on the placement estimate instead
-estimate_parasitics -placement
-if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)} \
-       message]} {
-  if {![string match *RSZ-0060* $message]} {
-    error $message
-  }
-  puts "global_route: hold repair stopped at its cap of $::env(HOLD_BUFFER_PERCENT)% of the instances in buffers (RSZ-0060)"
-}
-global_route -start_incremental
-legalise
-global_route -end_incremental {*}$::env(GRT_INCREMENTAL_ARGS) \
-  -congestion_report_file $::env(REPORT_DIR)/5_1_congestion_repair_timing.rpt
+# no repair at this stage: the top's setup misses lie on paths that placement sets (signoff/pending,
+# placement_wns_lisp_engine), and its hold repair failed both ways that were tried. On global-route parasitics it
+# routed the die again after every buffer (updateDirtyRoutes) and placed none in 17 minutes; on the placement estimate
+# it placed 180 buffers, and the legalisation after them crashed in the router's callback (GlobalRouter::addDirtyNet,
+# signal 11), since the new nets were never routed. Hold is left to the routed database (runs/lisp_engine_route.rst).
 check_placement -verbose
 
 # antennas
 # the kit's technology LEF has no antenna rules and the library no diode, so there is nothing to repair
 check_antennas
-
-estimate_parasitics -global_routing
-report_repair_slack "global_route: after repair"
 report_design_area
 write_db $::env(OUT)
