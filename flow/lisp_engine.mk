@@ -53,8 +53,10 @@ CRITICAL_NETS_PERCENT = 10
 # timing at placement, with a global route for the wire layers
 REPORT_TIMING_TCL = flow/top_timing.tcl
 
-# the detailed router's result depends on the thread count, so every stage runs with seven, beside the partition's eight
+# the detailed router's result depends on the thread count, so every stage runs with seven, beside the partition's eight,
+# and the detailed route, which runs once the partition is done, with fourteen
 override THREADS := 7
+$(DIR)/5_route.odb: private override THREADS := 14
 
 # checks
 CHECK_FLOORPLAN_ARGS = --max-layer M7 --channel-max 12 --north-height $(NORTH_REGION) --south-height $(SOUTH_REGION) \
@@ -93,8 +95,9 @@ CTS_CLUSTER_DIAMETER = 50
 CTS_GATE_CELL = ICGx2_ASAP7_75t_L
 SETUP_MARGIN = 10
 HOLD_MARGIN = 10
-# hold buffers up to 15% of the cells; the tree's repair placed 10,353, about half of them on scan shift paths
-HOLD_BUFFER_PERCENT = 15
+# hold buffers up to 22% of the cells; at 15% the tree's repair stopped at its cap with 10,772 buffers and hold at
+# -111.4 ps, the worst on scan inputs of the punt FIFOs
+HOLD_BUFFER_PERCENT = 22
 
 # routing and finish
 # at 0.10 and at 0.08 one gcell of the north region (x 206 um) kept an overflow of 1 after the tree's repair
@@ -106,7 +109,12 @@ $(DIR)/5_1_grt.hash $(DIR)/5_1_grt.odb: private GRT_ARGS += -allow_congestion
 GRT_INCREMENTAL_ARGS = -congestion_iterations 5 -allow_congestion
 # the tree's non-default rule comes off the top's short clock nets before global routing (flow/top_route_ndr.tcl)
 $(DIR)/5_1_grt.hash $(DIR)/5_1_grt.odb: private PLACE_HOOKS += flow/top_route_ndr.tcl
-ROUTE_END_ITER = 16
+# the top's global route: ten congestion iterations and hold repair only (flow/top_global_route.tcl); with the
+# 291.2 um die the first route left 633 gcells of the north region over capacity (902 in all, x 160 to 260 um)
+GRT_TCL = flow/top_global_route.tcl
+# the detailed router's iterations are bounded so that the top reaches GDS in the session's time: with the north region
+# over capacity its first iteration had 25,224 violations at 20% after 6.5 minutes at fourteen threads
+ROUTE_END_ITER = 3
 # hold margin of the repair on the routed block, with room left for flat timing at the top
 ECO_HOLD_MARGIN = 15
 FILL_CELLS = $(foreach flavour,R L SL,FILLERxp5_ASAP7_75t_$(flavour) FILLER_ASAP7_75t_$(flavour) DECAPx1_ASAP7_75t_$(flavour) \
