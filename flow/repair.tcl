@@ -1,9 +1,10 @@
 # setup and hold repair of a stage, at every corner that the stage has loaded
 #
-# shift runs on the tester's 10 ns clock in sign-off, and scan_en is low in functional operation, so the scan hops
-# (a register's output into the next register's scan input) have no setup check at the core period in any sign-off
-# mode. setup is therefore repaired with scan_en held low, which leaves the scan hops untimed for setup, and hold with
-# scan_en free, so that the shift paths get their hold buffers. a level without a scan_en port is repaired as it is.
+# setup is repaired with scan_en held low, as in functional operation, and hold with scan_en free, so that the shift
+# paths get their hold buffers. holding scan_en low does not take the scan hops (a register's output into the next
+# register's scan input) out of the setup repair on this kit: the scan flop (SDFHx1) has setup and hold arcs on SI with
+# no condition beside those conditioned on SE, so OpenSTA times the hops with scan_en low too, as sign-off's func mode
+# does (runs/lisp_engine_first_pass.rst). a level without a scan_en port is repaired as it is.
 proc report_repair_slack {label} {
   set scan_en [get_ports -quiet scan_en]
   if {[llength $scan_en]} {
