@@ -113,8 +113,9 @@ $(DIR)/5_1_grt.hash $(DIR)/5_1_grt.odb: private PLACE_HOOKS += flow/top_route_nd
 # 291.2 um die the first route left 633 gcells of the north region over capacity (902 in all, x 160 to 260 um)
 GRT_TCL = flow/top_global_route.tcl
 # the detailed router's iterations are bounded so that the top reaches GDS in the session's time: with the north region
-# over capacity its first iteration had 25,224 violations at 20% after 6.5 minutes at fourteen threads
-ROUTE_END_ITER = 3
+# over capacity its first iteration had 25,224 violations at 20% after 6.5 minutes at fourteen threads, and 129,229 at
+# 80% after 27 minutes, so the route stops after that first iteration and the layout goes on with its violations
+ROUTE_END_ITER = 1
 # hold margin of the repair on the routed block, with room left for flat timing at the top
 ECO_HOLD_MARGIN = 15
 FILL_CELLS = $(foreach flavour,R L SL,FILLERxp5_ASAP7_75t_$(flavour) FILLER_ASAP7_75t_$(flavour) DECAPx1_ASAP7_75t_$(flavour) \
