@@ -114,7 +114,8 @@ $(DIR)/5_1_grt.hash $(DIR)/5_1_grt.odb: private PLACE_HOOKS += flow/top_route_nd
 GRT_TCL = flow/top_global_route.tcl
 # the detailed router's iterations are bounded so that the top reaches GDS in the session's time: with the north region
 # over capacity its first iteration had 25,224 violations at 20% after 6.5 minutes at fourteen threads, and 129,229 at
-# 80% after 27 minutes, so the route stops after that first iteration and the layout goes on with its violations
+# 80% after 27 minutes; the router counts its end iteration in (iterations 0 and 1 at a setting of 1), so the route stops
+# after its second iteration and the layout goes on with its violations
 ROUTE_END_ITER = 1
 # hold margin of the repair on the routed block, with room left for flat timing at the top
 ECO_HOLD_MARGIN = 15

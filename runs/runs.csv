@@ -64,3 +64,6 @@ lisp_engine_route,lisp_engine,global_route,-67.1,-313.0,-3.6,1,not run,,"the rep
 lisp_pipe_outline,lisp_pipe,route,,,,0,2,,"frozen outline rebuilt from synthesis at 3be7833; detailed route 26.4 min at 8 threads, 2 violations"
 lisp_pipe_outline,lisp_pipe,eco,12.9,0.0,5.9,,0,19304,"137 hold buffers, every net routed again, 0 violations"
 lisp_pipe_outline,lisp_pipe,signoff,12.9,0.0,5.9,0,0,3879.7,"SIGNOFF OPEN, 26 passed: open clocks (slew 60.44 ps on 1 pin, port skew 54.9 ps on 12), electrical (9 pins); IR 0.73%"
+lisp_engine_first_pass,lisp_engine,place,-230.3,-88112.5,,,not run,,"291.2 um die on the partition's views after its tree; north fence 65.7%"
+lisp_engine_first_pass,lisp_engine,cts,-379.7,-43672.4,-55.8,,not run,303314,"setup with scan_en low, hold with it free; 12680 hold buffers at a cap of 22% (15% stopped at 10772 and -111.4 ps)"
+lisp_engine_first_pass,lisp_engine,global_route,-451.5,-26317.0,-25.9,2252,not run,303314,"ten congestion iterations, 1538 gcells over in the north region; no repair"

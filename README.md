@@ -10,21 +10,20 @@ flow hash, and returns the outer IPv4, UDP and LISP headers. Misses and
 negative entries are also sent to the CPU as punt records, which the top
 polices, queues and arbitrates.
 
-![lisp_pipe routed, filled, after the ECO](runs/lisp_pipe_eco.png)
+![lisp_pipe on the frozen outline, routed and filled](runs/lisp_pipe_frozen_routed.png)
 
-The design is **not signed off**. The partition is routed, filled and
-streamed to GDS; a scripted ECO on its routed database closes hold at every
-corner and leaves no routing violation, and its views are written one corner
-a session. Its clock-pin slew, port-register skew, signal slew, IR drop and a
-setup miss of 1 ps remain open. The top is placed on its designed floorplan
-against the partition's views after the ECO, its scan chains run north to
-south as the plan's ports do and are flushed, its clock tree (bands fed by a
-tree, a tap per band, partition pins led by 380 ps) is built and repaired,
-and it is globally routed with its repair; its detailed routing, GDS and
-sign-off are the next work. The partition's next pass, on the outline that
-RTL freeze derives and with a new tree for its ungated registers, is built
-through global routing; the databases of the top in this README still use
-the 290 um partition of the ECO run. The RTL is frozen at commit `81c17a8`.
+The design is **not signed off**. The partition, at the outline that RTL
+freeze derives (281.2 x 130 um), is routed, filled, streamed to GDS and
+judged by a whole `signoff` run: SIGNOFF OPEN with 26 checks passing, setup
++12.9 ps, hold +5.9 ps and a static drop of 0.73%; open are one clock pin at
+60.44 ps against 60, 12 port registers at 54.9 ps of skew against 45, and 9
+pins over the slew limit. The top is built on the 291.2 um die against the
+partition's views after its tree: placed in its fences, its chains stitched
+as stripes and flushed, its clock tree (bands fed by a tree, a tap per band,
+partition pins led by 380 ps) built and repaired, and globally routed. Its
+north region is over routing capacity (1,538 gcells), so its detailed route
+was stopped after the first iteration with its violations. TOP_STATE
+The RTL is frozen at commit `81c17a8`.
 
 ## Targets and results
 
@@ -55,10 +54,10 @@ so all timing figures below are estimates.
 | `lisp_pipe` equivalence, gate-level sim, coverage, bench | pass | pass; coverage 100% of lines and branches | runs/lisp_pipe_outline.rst, "Routed pass" |
 | `lisp_pipe` LVS and routing rules | clean | pass (metal and vias traced to the cells' pins; the kit has no LVS deck) | runs/lisp_pipe_outline.rst, "Routed pass" |
 | `lisp_pipe` DRC | clean | passes on the 76 of 377 windows that the deck drew | runs/lisp_pipe_outline.rst, "Routed pass" |
-| `lisp_engine` setup at placement | about -45 ps | -232.3 ps on the placement estimate (partition views after its ECO); -207.8 ps on the layer-aware global-route estimate (`81c17a8`), best -142.1 ps: **open**, missed after three attempts (signoff/pending) | runs/lisp_engine_route.rst, runs/lisp_engine_place_repair.rst |
-| `lisp_engine` clock tree | spine with a tap per channel | bands fed by a tree: bands 1,374.6 to 1,394.6 ps, partition pins 984.0 to 1,004.9 ps, lead 369.7 to 410.6 ps against 380 (SS, placement parasitics) | runs/lisp_engine_route.rst |
-| `lisp_engine` after the tree's repair | no violation | hold -49.1 ps after 10,353 hold buffers (about half on scan shift paths); setup -549.6 ps on scan hops that the flow times with `scan_en` free: **open** | runs/lisp_engine_route.rst |
-| `lisp_engine` at global route | no overflow, no violation | one gcell with an overflow of 1, left to the detailed router; before the stage's repair setup -352.2 ps, hold -19.8 ps; the repair's own last figures setup -67.1 ps (`hdr_ready` of partition 3) and hold -3.6 ps after 26 hold buffers: **open** | runs/lisp_engine_route.rst |
+| `lisp_engine` setup at placement | about -45 ps | -230.3 ps on the placement estimate of the 291.2 um die (partition views after its tree); -232.3 ps on the 300 um die; best -142.1 ps on the layer-aware global-route estimate (`81c17a8`): **open**, missed after three attempts (signoff/pending) | runs/lisp_engine_first_pass.rst, runs/lisp_engine_place_repair.rst |
+| `lisp_engine` clock tree | spine with a tap per channel | bands fed by a tree: bands 1,375.9 to 1,396.0 ps, partition pins 982.0 to 1,002.9 ps, lead 373.0 to 414.0 ps against 380 (SS, placement parasitics); clock-pin slew at TT up to 100.7 ps, 70 pins over 60 | runs/lisp_engine_first_pass.rst |
+| `lisp_engine` after the tree's repair | no violation | hold -55.8 ps after 12,680 hold buffers (on the partitions' scan inputs); setup -379.7 ps with `scan_en` low, on scan hops (the scan flop's `SI` arcs have no condition) and on the pass-through and broadcast buses: **open** | runs/lisp_engine_first_pass.rst |
+| `lisp_engine` at global route | no overflow, no violation | 1,538 gcells of the north region over capacity (2,252 in all, x 160 to 260 um) after ten congestion iterations, 633 after thirty; setup -451.5 ps, hold -25.9 ps, no repair (it failed both ways tried): **open** | runs/lisp_engine_first_pass.rst |
 | SRAM clock lead at FF | at least 50 ps | 28.1 ps (locator SRAM) and 44.1 ps (RLOC SRAM) on the routed partition of the frozen outline, 68.5 ps and more on the other nine: **open** | runs/lisp_pipe_outline.rst, "Routed pass" |
 | cells, partition | about 25,000 (estimate) | 18,051 standard cells at synthesis, 5,606 flops | signoff figures |
 | cells, top | about 18,000 (estimate) | 38,520 standard cells at synthesis, review case R6 | runs/lisp_engine_reset.rst |
@@ -81,24 +80,22 @@ Closed: the specification (doc/), the reference model and its generated cases,
 the RTL of both levels at full size, both testbenches passing on the RTL with
 the mutant and coverage bars met, the constraints for both modes at both levels
 with the early sign-off run passing, the restricted cell views and the
-withdrawn-cell check, synthesis, the partition's placement, scan, clock tree,
-routing, ECO, fill, GDS and routed views (with the tied header outputs given
-as constants), its port buffers and `[[allow]]` entries, the top's fenced
-placement against the routed views, its scan chains by clock domain and its
-clock tree to plan, the scan flush at both levels, and the project's own
-checks for the pass-through, the SLVT share, the four-state reset simulation
-and flat timing.
+withdrawn-cell check, synthesis, the partition at its frozen outline through
+placement, scan, clock tree, routing, ECO, fill, GDS, routed views and a whole
+sign-off run (setup, hold, IR, DRC on the windows drawn, LVS as traced,
+routing, equivalence, gate-level simulation, coverage, mutants), the top's
+fenced placement, its scan chains by clock domain and its clock tree to plan,
+the scan flush at both levels, and the project's own checks for the
+pass-through, the SLVT share, the four-state reset simulation and flat timing.
 
-Open, each with its figure in `signoff/pending`: the partition's clock slew
-and port-register skew (the sparse registers that the tree builder left on
-long leaf nets, one of whose wires runs 190 um round the map-cache SRAM), its
-signal slew, its IR drop at the root's delay buffers and a setup miss of
-1 ps; at the top, hold after the tree (non-shared pads and branches under the
-5% derates), the scan-out ports on the edge opposite their chains, its timing
-at placement (the bucket reset fanout and the punt grant), routing and
-sign-off; power and IR at the top; the SRAM clock lead of 50 ps at FF; and
-the routed partition on the frozen outline, which is built through global
-routing with a new tree for the ungated registers (runs/lisp_pipe_outline.rst).
+Open, each with its figure in `signoff/pending`: at the partition, one clock
+pin 0.44 ps over the slew limit, port-register skew on 12 punt record
+registers behind a split buffer, 9 pins over the signal slew limit, and the
+SRAM clock lead of 50 ps at FF (28.1 ps on the locator SRAM); at the top,
+its timing at placement (the pass-through bus, the bucket reset fanout and
+the punt grant), the scan hops that the scan flop's unconditional `SI` arcs
+time at the core period, hold on the partitions' scan inputs, the north
+region's routing capacity after the tree's hold buffers, and TOP_OPEN.
 
 RTL freeze: the RTL is frozen at commit `81c17a8`, the last commit that
 changed `rtl/`. The routed partition after its ECO holds 3,889.0 um2 of
@@ -113,10 +110,12 @@ is unused, or stall timing under back-pressure, none of which the
 specification defines at the ports. A second mutant draw (`--seed 2`) of the
 top's bench is below its bar (24 of 30) and its survivors have no better test
 yet. The cell-count script counts the top's kept reset-stage modules as macros
-(12 listed instead of 8). The partition's routed database came from a clock-tree
-repair stage run before `REPAIR_PADDING` was added to `flow/cts_repair.tcl`,
-whose default keeps the partition's padding; its stitch was rerun after the
-stripe walk was added and compared equal to the byte.
+(12 listed instead of 8). The top is built on the partition's views after
+its clock tree (placement parasitics), while sign-off and flat timing read
+the routed partition, whose port registers sit about 30 ps earlier; the
+top's flow gave its hold repair no routed estimate (runs/lisp_engine_first_pass.rst).
+The flow's setup repair holds `scan_en` low, but the kit's scan flop keeps
+unconditional arcs on `SI`, so scan hops are still timed at the core period.
 
 ## Use
 
