@@ -128,4 +128,10 @@ the north region over capacity its first iteration read 25,224 violations at
 20% after 6.5 minutes and 129,229 at 80% after 27 minutes, so a bound of
 three iterations would have taken the session's remaining time. The route
 was started again with ``ROUTE_END_ITER = 1``, so that the layout goes on to
-fill, GDS and sign-off with the first iteration's violations.
+fill, GDS and sign-off with its violations. The router counts its end
+iteration in, so that setting runs two iterations::
+
+    [INFO DRT-0199]   Number of violations = 177292.
+    [INFO DRT-0195] Start 1st optimization iteration.
+        Completing 10% with 175192 violations.
+        Completing 20% with 172903 violations.

@@ -22,7 +22,8 @@ partition's views after its tree: placed in its fences, its chains stitched
 as stripes and flushed, its clock tree (bands fed by a tree, a tap per band,
 partition pins led by 380 ps) built and repaired, and globally routed. Its
 north region is over routing capacity (1,538 gcells), so its detailed route
-was stopped after the first iteration with its violations. TOP_STATE
+is bounded at two iterations and goes on with its violations (177,292 after
+the first); TOP_STATE
 The RTL is frozen at commit `81c17a8`.
 
 ## Targets and results
