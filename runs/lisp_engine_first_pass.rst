@@ -135,3 +135,14 @@ iteration in, so that setting runs two iterations::
     [INFO DRT-0195] Start 1st optimization iteration.
         Completing 10% with 175192 violations.
         Completing 20% with 172903 violations.
+
+Not run
+-------
+
+The second detailed-route iteration was still running when the session had
+to land, so this pass has no routed top database, fill, GDS, ``signoff`` run,
+flat timing of the whole die or IR analysis at the bump sites
+(``signoff/lisp_engine.bumps.toml``, regenerated for the 291.2 um die and
+unchanged, since the M9 straps stand where they stood). The hold that the
+repair left (-55.8 ps after the tree, -25.9 ps at global route) was not
+repaired on a routed estimate.

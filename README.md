@@ -23,12 +23,14 @@ as stripes and flushed, its clock tree (bands fed by a tree, a tap per band,
 partition pins led by 380 ps) built and repaired, and globally routed. Its
 north region is over routing capacity (1,538 gcells), so its detailed route
 is bounded at two iterations and goes on with its violations (177,292 after
-the first); TOP_STATE
+the first); its second iteration was running when the session had to land,
+so the top still has no GDS, sign-off run or flat timing.
 The RTL is frozen at commit `81c17a8`.
 
 ## Targets and results
 
-Figures come from commit `7f24bb1` (the partition on the frozen outline routed, filled and signed off,
+Figures come from commit `0294d4e` (the top's first pass on the 291.2 um die,
+runs/lisp_engine_first_pass.rst), from `7f24bb1` (the partition on the frozen outline routed, filled and signed off,
 runs/lisp_pipe_outline.rst, "Routed pass"), from `402b4fd` (the top's global route with its repair,
 runs/lisp_engine_route.rst), from `6a35dc1` (the partition on the frozen
 outline through global route, runs/lisp_pipe_outline.rst), from `dc3cb79`
@@ -73,7 +75,7 @@ so all timing figures below are estimates.
 | coverage | 90% of lines and branches | partition 100% and 100% (routed pass); top 100% and 100% (commit `318d736`) | `signoff` coverage |
 | four-state reset | no control output unknown | none unknown, synthesized netlists | scripts/run_four_state.sh |
 | static IR drop, top | 2.0% | not run; bump sites on the M9 straps, 50 um apart on each rail (`make bumps`) | signoff/lisp_engine.bumps.toml |
-| top routed, DRC, LVS | clean | not run | |
+| top routed, DRC, LVS | clean | 177,292 violations after the first of two detailed-route iterations; GDS, DRC and LVS not run: **open** | runs/lisp_engine_first_pass.rst |
 
 ## What is closed and what is open
 
@@ -96,7 +98,8 @@ SRAM clock lead of 50 ps at FF (28.1 ps on the locator SRAM); at the top,
 its timing at placement (the pass-through bus, the bucket reset fanout and
 the punt grant), the scan hops that the scan flop's unconditional `SI` arcs
 time at the core period, hold on the partitions' scan inputs, the north
-region's routing capacity after the tree's hold buffers, and TOP_OPEN.
+region's routing capacity after the tree's hold buffers, and its detailed
+route, GDS, sign-off, flat timing, and power and IR at its bump sites.
 
 RTL freeze: the RTL is frozen at commit `81c17a8`, the last commit that
 changed `rtl/`. The routed partition after its ECO holds 3,889.0 um2 of
