@@ -132,7 +132,7 @@ Only a `SIGNOFF PASS` from `signoff` counts as signed off.
 |---|---|
 | `make ci` | the test command: model tests, lock, design, bench and mutants at both levels, `lisp_pipe` through global placement with its checks, the floorplan check, the early sign-off runs and the project's own checks |
 | `make place` | both levels through placement from a clean checkout |
-| `make lisp_pipe-STAGE` | one stage of the partition: `synth`, `floorplan`, `place`, `scan`, `scan_flush`, `cts`, `global_route`, `route`, `eco`, `final`, `gds`, `views` |
+| `make lisp_pipe-STAGE` | one stage of the partition: `synth`, `floorplan`, `place`, `scan`, `scan_flush`, `cts`, `cts_views` (the views after the tree that the top is built on), `global_route`, `route`, `eco`, `final`, `gds`, `views` |
 | `make bumps` | the top's bump sites for the IR analysis, from its floorplan |
 | `make signoff` | every level to GDS and views, `signoff` at both levels and the project's own checks (hours; outside CI) |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF, SDC and pin order for chip integration |
