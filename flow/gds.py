@@ -33,8 +33,8 @@ for path in (blocks if "blocks" in globals() else "").split():
         sys.exit(f"gds: ERROR: the DEF places no {source.name}, the top cell of {path}")
     target.clear()
     mapping = pya.CellMapping()
-    mapping.from_names(layout, target.cell_index(), block_layout, source.cell_index())
-    mapping.create_missing_mapping(layout, target.cell_index(), block_layout, source.cell_index())
+    # by name, top down, creating in the layout the cells that it lacks
+    mapping.from_names_full(layout, target.cell_index(), block_layout, source.cell_index())
     target.copy_tree_shapes(source, mapping)
     print(f"gds: {source.name} taken from {path}")
 

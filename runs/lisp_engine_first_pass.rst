@@ -136,13 +136,29 @@ iteration in, so that setting runs two iterations::
         Completing 10% with 175192 violations.
         Completing 20% with 172903 violations.
 
+The second iteration ended at 164,592 violations; the stage took 71 minutes
+at fourteen threads (peak 17.5 GB). Fill and the final netlist took 12 s.
+
+GDS
+---
+
+The GDS stage's merge of the partition's own GDS had never run before, and it
+stopped on a call that KLayout 0.30.8 lacks
+(``CellMapping.create_missing_mapping``). It now maps the partition's cells
+by name and creates those that the top lacks in one call
+(``from_names_full``)::
+
+    gds: lisp_pipe taken from build/lisp_pipe/6_final.gds
+    gds: fakeram7_64x256 has no layout and stays a black box
+    gds: build/lisp_engine/6_final.gds written, 196 cells
+
 Not run
 -------
 
-The second detailed-route iteration was still running when the session had
-to land, so this pass has no routed top database, fill, GDS, ``signoff`` run,
-flat timing of the whole die or IR analysis at the bump sites
+No whole ``signoff`` run has judged the top, and there is no flat timing of
+the whole die or IR analysis at the bump sites
 (``signoff/lisp_engine.bumps.toml``, regenerated for the 291.2 um die and
 unchanged, since the M9 straps stand where they stood). The hold that the
 repair left (-55.8 ps after the tree, -25.9 ps at global route) was not
-repaired on a routed estimate.
+repaired on a routed estimate, and the layout's 164,592 routing violations
+stand.

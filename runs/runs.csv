@@ -67,3 +67,5 @@ lisp_pipe_outline,lisp_pipe,signoff,12.9,0.0,5.9,0,0,3879.7,"SIGNOFF OPEN, 26 pa
 lisp_engine_first_pass,lisp_engine,place,-230.3,-88112.5,,,not run,,"291.2 um die on the partition's views after its tree; north fence 65.7%"
 lisp_engine_first_pass,lisp_engine,cts,-379.7,-43672.4,-55.8,,not run,303314,"setup with scan_en low, hold with it free; 12680 hold buffers at a cap of 22% (15% stopped at 10772 and -111.4 ps)"
 lisp_engine_first_pass,lisp_engine,global_route,-451.5,-26317.0,-25.9,2252,not run,303314,"ten congestion iterations, 1538 gcells over in the north region; no repair"
+lisp_engine_first_pass,lisp_engine,route,,,,,164592,,"two detailed-route iterations at 14 threads, 71 min; 177292 violations after the first"
+lisp_engine_first_pass,lisp_engine,gds,,,,,not run,,"filled and streamed with the partition's GDS merged in, 196 cells"

@@ -22,9 +22,10 @@ partition's views after its tree: placed in its fences, its chains stitched
 as stripes and flushed, its clock tree (bands fed by a tree, a tap per band,
 partition pins led by 380 ps) built and repaired, and globally routed. Its
 north region is over routing capacity (1,538 gcells), so its detailed route
-is bounded at two iterations and goes on with its violations (177,292 after
-the first); its second iteration was running when the session had to land,
-so the top still has no GDS, sign-off run or flat timing.
+is bounded at two iterations and goes on with its violations (164,592 after
+the second). The routed top is filled and streamed to GDS with the
+partition's GDS merged in (`make lisp_engine-gds`); no whole sign-off run,
+flat timing or IR analysis at the bumps has judged it yet.
 The RTL is frozen at commit `81c17a8`.
 
 ## Targets and results
@@ -75,7 +76,7 @@ so all timing figures below are estimates.
 | coverage | 90% of lines and branches | partition 100% and 100% (routed pass); top 100% and 100% (commit `318d736`) | `signoff` coverage |
 | four-state reset | no control output unknown | none unknown, synthesized netlists | scripts/run_four_state.sh |
 | static IR drop, top | 2.0% | not run; bump sites on the M9 straps, 50 um apart on each rail (`make bumps`) | signoff/lisp_engine.bumps.toml |
-| top routed, DRC, LVS | clean | 177,292 violations after the first of two detailed-route iterations; GDS, DRC and LVS not run: **open** | runs/lisp_engine_first_pass.rst |
+| top routed, DRC, LVS | clean | 164,592 violations after two detailed-route iterations (177,292 after the first); GDS written (160 MB, 196 cells); DRC and LVS not run: **open** | runs/lisp_engine_first_pass.rst |
 
 ## What is closed and what is open
 
@@ -98,8 +99,8 @@ SRAM clock lead of 50 ps at FF (28.1 ps on the locator SRAM); at the top,
 its timing at placement (the pass-through bus, the bucket reset fanout and
 the punt grant), the scan hops that the scan flop's unconditional `SI` arcs
 time at the core period, hold on the partitions' scan inputs, the north
-region's routing capacity after the tree's hold buffers, and its detailed
-route, GDS, sign-off, flat timing, and power and IR at its bump sites.
+region's routing capacity after the tree's hold buffers, its routing
+violations, and its sign-off, flat timing, and power and IR at its bump sites.
 
 RTL freeze: the RTL is frozen at commit `81c17a8`, the last commit that
 changed `rtl/`. The routed partition after its ECO holds 3,889.0 um2 of
