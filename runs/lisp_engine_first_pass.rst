@@ -152,6 +152,18 @@ by name and creates those that the top lacks in one call
     gds: fakeram7_64x256 has no layout and stays a black box
     gds: build/lisp_engine/6_final.gds written, 196 cells
 
+Sign-off, in part
+-----------------
+
+``signoff run signoff/lisp_engine.toml --only placement,size,structure,macros,grid``
+(own ``--out``, 68 s) on the routed top: placement, size and grid pass, and
+their pending rows were taken off; structure finds 3 constant outputs
+(``punt_data[56]`` to ``[58]``) and 2 unread inputs (``apb_addr[0]``,
+``apb_addr[1]``) with no ``[[allow]]`` entry; macros finds the routed
+partition's LEF 11 differences from the one that the top was built on (the
+views after its tree), the obstructions on the threshold-voltage layers
+among them.
+
 Not run
 -------
 
