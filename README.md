@@ -30,7 +30,7 @@ The RTL is frozen at commit `81c17a8`.
 
 ## Targets and results
 
-Figures come from commit `0294d4e` (the top's first pass on the 291.2 um die,
+Figures come from commits `0294d4e`, `5d88a36` and `4f13716` (the top's first pass on the 291.2 um die, its GDS and a partial sign-off run,
 runs/lisp_engine_first_pass.rst), from `7f24bb1` (the partition on the frozen outline routed, filled and signed off,
 runs/lisp_pipe_outline.rst, "Routed pass"), from `402b4fd` (the top's global route with its repair,
 runs/lisp_engine_route.rst), from `6a35dc1` (the partition on the frozen
