@@ -18,9 +18,9 @@ synth:
 floorplan:
 	$(DESIGN_MAKE) DESIGN=lisp_pipe floorplan
 
-# the top's floorplan reads the partition's views after its clock tree
+# the top's floorplan reads the routed partition's views
 place:
-	$(DESIGN_MAKE) DESIGN=lisp_pipe timing cts_views
+	$(DESIGN_MAKE) DESIGN=lisp_pipe timing views
 	$(DESIGN_MAKE) DESIGN=lisp_engine timing
 
 timing: place
@@ -73,7 +73,7 @@ check-floorplan-bad:
 # it takes hours, so it runs outside CI, and each failure is the next work
 SIGNOFF_JOBS ?= 8
 signoff:
-	$(DESIGN_MAKE) DESIGN=lisp_pipe cts_views gds views final_report scan_flush
+	$(DESIGN_MAKE) DESIGN=lisp_pipe gds views final_report scan_flush
 	signoff run signoff/lisp_pipe.toml -j $(SIGNOFF_JOBS)
 	$(DESIGN_MAKE) DESIGN=lisp_engine gds views final_report
 	signoff run signoff/lisp_engine.toml -j $(SIGNOFF_JOBS)

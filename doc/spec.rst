@@ -614,8 +614,9 @@ and the side band set, so only the width follows from 54% utilization.
 
 The core is 35,766 / 127.71 = 280.1 µm wide. With the 0.54 µm margins the
 partition is 281.2 x 130.0 µm (core 280.12 x 127.71 µm, 35,774 µm², 54.0%).
-With its two 5 µm port-buffer strips the top's die becomes 291.2 x 1,152 µm,
-3.96 times as high as wide. The estimate of 290 x 130 µm gave 52.3% on the
+With its two 5 µm port-buffer strips the top's die becomes 291.2 x 1,167 µm,
+4.01 times as high as wide, with the north region of 45 µm from the table
+below. The estimate of 290 x 130 µm gave 52.3% on the
 routed partition, inside the 3% tolerance of the utilization check, and the
 databases of the first full pass keep it. The next pass builds the frozen
 outline.
@@ -638,7 +639,7 @@ Die size
      - 70
    * - north top region
      -
-     - 30
+     - 45
    * - south top region
      -
      - 12
@@ -647,9 +648,13 @@ Die size
      -
    * - die
      - 300
-     - 1,152
+     - 1,167
 
-The die is about 300 x 1,150 µm, close to four times as high as wide. A
+The die is about 300 x 1,170 µm, close to four times as high as wide. The
+north region was first planned at 30 µm. On the 291.2 µm die it held 65.7% of
+its area in cells after placement, and once the clock tree's hold buffers
+were added 1,538 of its gcells were over capacity at global route, while the
+channels and the south region stayed sparse, so it was raised to 45 µm. A
 channel may grow to 12 µm if the top's cells need it, and carries no logic
 other than trunk registers, repeaters and clock taps. The north region holds
 the APB block, the update input, the punt FIFOs, policers, arbiter and shaper,

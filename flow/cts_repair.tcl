@@ -40,7 +40,11 @@ repair_setup_then_hold
 # a level may legalise without the site of padding on each side (REPAIR_PADDING), where its fences are too full for it
 set padding [expr {[info exists ::env(REPAIR_PADDING)] ? $::env(REPAIR_PADDING) : 1}]
 set_placement_padding -global -left $padding -right $padding
-legalise
+# a failed legalisation keeps its database for a look at the cells that found no site
+if {[catch {legalise} message]} {
+  write_db [file rootname $::env(OUT)]_unlegalised.odb
+  error $message
+}
 set_placement_padding -global -left 0 -right 0
 detailed_placement -incremental {*}$::dpl_args
 check_placement -verbose

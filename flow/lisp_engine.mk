@@ -6,9 +6,9 @@ BLACKBOXES = lisp_pipe
 SLANG_KEEP_HIERARCHY = 1
 MACRO_NAMES = fakeram7_64x256 fakeram_256x128 fakeram_256x64
 BLOCK_DIR = $(BUILD)/lisp_pipe
-# the top is built on the partition's views after its clock tree and repair (make lisp_pipe-cts_views), so that it can
-# start while the partition is routed; sign-off and flat timing read the routed partition (signoff/lisp_engine.toml)
-BLOCK_VIEW_DIR = $(BUILD)/lisp_pipe_cts_views
+# the top is built on the routed partition's views, which sign-off and flat timing read too; on the views after its tree
+# (make lisp_pipe-cts_views) the LEF differed from the routed one, and their latency was 30 ps over the routed tree's
+BLOCK_VIEW_DIR = $(BUILD)/lisp_pipe
 BLOCK_LEFS = $(BLOCK_VIEW_DIR)/lisp_pipe.lef
 BLOCK_LIBS = $(BLOCK_VIEW_DIR)/lisp_pipe_SS.lib
 BLOCK_DEPS = $(BLOCK_LEFS)
@@ -18,17 +18,19 @@ COUNT_GROUPS = --group "FIFO flops=u_punt_path\..*u_fifo\." --group "pass-throug
   --group "counters=^u_stat_counters\."
 
 # floorplan
-# eight 130 um partitions, seven 10 um channels, a 30 um north and a 12 um south region; the partition's 281.2 um and
+# eight 130 um partitions, seven 10 um channels, a 45 um north and a 12 um south region; the partition's 281.2 um and
 # its two 5 um port-buffer strips give the die width at RTL freeze (doc/spec.rst, "Outline at RTL freeze")
 CORE_WIDTH = 291.2
-CORE_HEIGHT = 1152
+CORE_HEIGHT = 1167
 CORE_MARGIN_X = 0.54
 CORE_MARGIN_Y = 1.08
 FLOORPLAN_MODULE = top_floorplan
 PDN_TCL = flow/pdn_top.tcl
 SCAN_EXCLUDE = _sync\.stage1_reg$$
 PIPES = 8
-NORTH_REGION = 30
+# at 30 um the region held 65.7% of its area in cells after placement, and 1,538 of its gcells were over capacity after
+# the tree's hold buffers (runs/lisp_engine_first_pass.rst)
+NORTH_REGION = 45
 SOUTH_REGION = 12
 CHANNEL = 10
 EDGE_STRIP = 5

@@ -96,8 +96,27 @@ proc nearest_centre {y indices} {
   }
   return [lindex $::centres $best]
 }
+# a branch that passes band centres on its way gets a repeater at each of them: unrepeated, the 420 um branch from
+# the root to the north half read 1.29 ns of slew on the routed top
+proc reach {input from to tag} {
+  foreach centre [lsort -real -decreasing $::centres] {
+    if {($centre < $from && $centre > $to) || ($centre > $from && $centre < $to)} {
+      lappend passed $centre
+    }
+  }
+  if {![info exists passed]} {
+    return $input
+  }
+  if {$to > $from} {
+    set passed [lreverse $passed]
+  }
+  foreach centre $passed {
+    set input [node $input [expr {round($centre)}] $tag]
+  }
+  return $input
+}
 set leaf_nets [lrepeat [llength $bands] ""]
-proc grow {input indices} {
+proc grow {input input_y indices} {
   if {[llength $indices] == 1} {
     lset ::leaf_nets [lindex $indices 0] $input
     return
@@ -105,7 +124,8 @@ proc grow {input indices} {
   set half [expr {[llength $indices] / 2}]
   foreach part [list [lrange $indices 0 [expr {$half - 1}]] [lrange $indices $half end]] {
     set mean [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap i $part {lindex $::centres $i}]]] / [llength $part]}]
-    grow [node $input [expr {round([nearest_centre $mean $part])}] tree] $part
+    set y [expr {round([nearest_centre $mean $part])}]
+    grow [node [reach $input $input_y $y repeat] $y tree] $y $part
   }
 }
 set all [lsearch -all $bands *]
@@ -120,7 +140,7 @@ foreach centre $centres {
   set previous [node $previous $centre trunk]
 }
 set root [node $previous $root_y root]
-grow $root $all
+grow $root $root_y $all
 
 # each band's tap, whose net the builder takes
 set taps {}

@@ -87,8 +87,10 @@ proc report_fences {} {
   }
 }
 
-# repair puts repeaters on long top wires over the partitions, where no row is. each moves straight up or down to
-# the nearer edge of its partition, 2 um into the channel, so that legalisation needs only a short search.
+# repair puts repeaters on long top wires over the partitions, where no row is, and hold buffers on their pins. each
+# moves straight to the nearest edge of its partition, 2 um into the channel or the port-buffer strip, so that
+# legalisation needs only a short search. moved only up or down, the hold buffers of the side pins crowded the ends
+# of the channels, and 43 of them found no site (DPL-0036).
 proc move_off_partitions {} {
   set block [ord::get_db_block]
   set margin [ord::microns_to_dbu 2]
@@ -111,12 +113,20 @@ proc move_off_partitions {} {
       if {$x < [$partition xMin] || $x > [$partition xMax] || $y < [$partition yMin] || $y > [$partition yMax]} {
         continue
       }
-      if {[$partition yMax] - $y < $y - [$partition yMin]} {
-        set target [expr {[$partition yMax] + $margin}]
+      set north [expr {[$partition yMax] - $y}]
+      set south [expr {$y - [$partition yMin]}]
+      set west [expr {$x - [$partition xMin]}]
+      set east [expr {[$partition xMax] - $x}]
+      set nearest [tcl::mathfunc::min $north $south $west $east]
+      if {$nearest == $west} {
+        $inst setLocation [expr {[$partition xMin] - $margin - [$master getWidth]}] [$box yMin]
+      } elseif {$nearest == $east} {
+        $inst setLocation [expr {[$partition xMax] + $margin}] [$box yMin]
+      } elseif {$nearest == $north} {
+        $inst setLocation [$box xMin] [expr {[$partition yMax] + $margin}]
       } else {
-        set target [expr {[$partition yMin] - $margin - [$master getHeight]}]
+        $inst setLocation [$box xMin] [expr {[$partition yMin] - $margin - [$master getHeight]}]
       }
-      $inst setLocation [$box xMin] $target
       incr moved
       break
     }

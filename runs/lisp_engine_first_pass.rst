@@ -164,13 +164,132 @@ partition's LEF 11 differences from the one that the top was built on (the
 views after its tree), the obstructions on the threshold-voltage layers
 among them.
 
+Sign-off run
+------------
+
+The first pass was then judged by a whole ``signoff`` run without drc
+(``--only`` every other check, own ``--out``, 32 minutes at eight jobs, the
+SDC audit of the top alone taking 30 of them at one thread). With the
+``[[allow]]`` entries for the three constant and two unread ports, the static
+crossing entry for the partition's tied header bits and no SRAM powers at the
+top (the SRAMs are the partitions' own, and each partition counts with its own
+run's 66.57 mW), a second run of structure, crossings, power and ir (own
+``--out``, the bump sites of the 1,152 um die) passed the first three::
+
+    SIGNOFF FAIL lisp_engine (not signed off): 9 passed; failed: equiv, rtl, antenna, corners, parasitics, sdc,
+      constrained, exceptions; open: gatesim, structure, crossings, macros, routing, power, ir, lvs, slack, clocks,
+      electrical, levels; not applicable: frozen, rebuilt, faults; not run: drc, record
+    FAIL  structure    7 of 8 items passed     (nothing fails under the pending row)
+    FAIL  crossings    7 of 8 items passed     (nothing fails under the pending row)
+    FAIL  power        4 of 5 items passed     (nothing fails under the pending row), 579.9 mW
+
+A check that fails only because nothing fails under its pending row has
+passed, and its row was removed: equiv, rtl, antenna, corners, parasitics,
+sdc, constrained, exceptions, structure, crossings and power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result on the first pass
+   * - routing
+     - 0 of 70,916 nets open, 50,030 shorts, 78,284 rule markers, nearly all above y = 1,125 um
+   * - slack
+     - setup -553.1 ps at SS (``pt_north[0]_reg`` to ``pt_out[0]_reg``), hold -229.2 ps at FF, output hold -203.5 ps
+   * - clocks
+     - port-register skew 285 ps at SS, clock-pin slew 100.0 ps at TT on 55 pins
+   * - electrical
+     - 1,512 slew pins at SS, the worst ``clock_tree_5/A`` at 1.292 ns
+   * - ir
+     - 12.51% on VDD, 8.18% on VSS, against 2%
+   * - gatesim
+     - the final netlist passes; the synthesised top fails from the third random start
+   * - macros, lvs
+     - the partition's LEF after its tree, which the top holds, is not the routed one
+   * - levels
+     - the partition's own run is OPEN
+
+The setup miss shows the clock spine's fault. The branch from the root to the
+node of the north half was 420 um of unrepeated wire, which the routed top
+read at 542 ps and 1.29 ns of slew, so the north band's registers were clocked
+400 ps after the south band's. The top's clock now has a repeater at every band
+centre that a branch passes (``flow/top_cts.tcl``).
+
+The gate-level failure comes from the partition's credit assertion in
+``upd_ctrl``. From a random start, the top's reset stages still hold random
+values for their first cycles, so a partition may run unreset with a full
+update FIFO and a word arriving, and the assertion fires at the first edge.
+The assertion has to wait until the partition has seen its reset, which is a
+change to the partition's RTL and its rebuild, not made in this pass.
+
+The drop is set by the grid. The worst VDD point lies in the middle of
+channel_1, whose rails reach the M8 mesh only at the die's edges, since no
+M8 strap of the 25 um pitch falls inside a 10 um channel. At the partitions'
+supply pins the drop is 57 to 64 mV. Scratch sessions of OpenROAD's
+``analyze_power_grid`` on the floorplan of the second pass, with each partition
+at 66.57 mW, the top's own cells left out and the layer resistances of the
+sign-off run, separate the causes (the sessions are not committed, and every
+figure is an estimate):
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid variant
+     - feed
+     - worst drop
+   * - M8 pitch 25 um (as built)
+     - a point a bump
+     - 9.11%
+   * - M8 pitch 12.5 um
+     - a point a bump
+     - 7.53%
+   * - M8 pitch 10 um
+     - a point a bump
+     - 5.95%
+   * - M8 pitch 25 um
+     - a 16 um pad a bump
+     - 7.31%
+   * - M8 pitch 10 um
+     - a 16 um pad a bump
+     - 3.90%
+   * - M8 pitch 10 um, M9 made ideal
+     - the whole M9 straps
+     - 2.29%
+   * - M8 pitch 25, 10 and 6.5 um, M8 made ideal
+     - every M8 strap
+     - 5.03%, 1.39%, 1.27%
+
+So the M8 straps over the partitions must be about 10 um apart, since the
+partition's own 0.12 um M5 straps carry the current between them, and the
+single 1.6 um M9 strap of each rail every 50 um carries more than half of the
+rest. The kit allows M8 and M9 wires of at most 2 um, so the next grid needs
+groups of straps on each rail under its bumps. The via stacks of a denser M8
+also take M6 and M7 tracks over the partitions, where the pass-through bus
+runs, so the grid change waits for a top whose routing is clean.
+
+Flat timing
+-----------
+
+``scripts/flat_timing.sh`` on the first pass's final netlists and extracted
+parasitics (both levels, the partition's SPEF under each copy's path). The
+script now counts a driver whose net reaches no load (7,499 dummy loads of the
+clock trees and the two unread inputs) apart from the nets that lack
+parasitics, reads signoff 1.6's SPEF names (``SS.spef``), and reads the SDC
+with the tree taken as built, so that the port budgets count from the mean
+arrival as in sign-off::
+
+    flat_timing: func SS: setup wns -553.1 ps, tns -550151.3 ps, hold wns -208.1 ps, SRAM input hold wns 9.4 ps
+    flat_timing: func FF: setup wns -365.2 ps, tns -4431.3 ps, hold wns -229.2 ps, SRAM input hold wns 47.5 ps
+    flat_timing: shift SS: setup wns 638.3 ps, tns 0.0 ps, hold wns -208.1 ps, SRAM input hold wns 5900.3 ps
+    flat_timing: shift FF: setup wns 776.3 ps, tns 0.0 ps, hold wns -229.2 ps, SRAM input hold wns 5624.4 ps
+
+The worst setup and hold equal sign-off's on the top with the partitions'
+views, so the top's paths set them; the SRAM inputs inside the partitions keep
+their hold.
+
 Not run
 -------
 
-No whole ``signoff`` run has judged the top, and there is no flat timing of
-the whole die or IR analysis at the bump sites
-(``signoff/lisp_engine.bumps.toml``, regenerated for the 291.2 um die and
-unchanged, since the M9 straps stand where they stood). The hold that the
-repair left (-55.8 ps after the tree, -25.9 ps at global route) was not
-repaired on a routed estimate, and the layout's 164,592 routing violations
-stand.
+The drc check was left out, since the routing has 50,030 shorts; the deck is
+kept for a top with clean routing. The hold that the tree's repair left was not repaired on a routed
+estimate, and the layout's routing violations stand.

@@ -37,7 +37,7 @@ fi
 status=0
 for mode in $modes; do
     for corner in $corners; do
-        # signoff names its extraction corners slow and fast
+        # signoff 1.6 names its extraction files by corner (SS.spef), earlier versions by extraction (slow.spef)
         case $corner in
             SS) extraction=slow ;;
             FF) extraction=fast ;;
@@ -47,8 +47,14 @@ for mode in $modes; do
         export MODE=$mode CORNER=$corner
         export TOP_SPEF=${TOP_SPEF_PATTERN:-build/signoff/$TOP/parasitics/CORNER.spef}
         export BLOCK_SPEF=${BLOCK_SPEF_PATTERN:-build/signoff/$BLOCK/parasitics/CORNER.spef}
-        TOP_SPEF=${TOP_SPEF//CORNER/$extraction}
-        BLOCK_SPEF=${BLOCK_SPEF//CORNER/$extraction}
+        for name in TOP_SPEF BLOCK_SPEF; do
+            pattern=${!name}
+            if [ -f "${pattern//CORNER/$corner}" ]; then
+                export $name="${pattern//CORNER/$corner}"
+            else
+                export $name="${pattern//CORNER/$extraction}"
+            fi
+        done
 
         log=$work/${mode}_${corner}.log
         sta -no_init -no_splash -threads "$threads" -exit scripts/flat_timing.tcl > "$log" 2>&1

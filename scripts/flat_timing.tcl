@@ -66,13 +66,59 @@ if {!$no_spef} {
       || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
     fail "cannot read the parasitic annotation report: $annotation"
   }
+  # a driver whose net reaches no load, such as a clock tree's dummy load or an unread input, has nothing to annotate
   if {$unannotated || $partial} {
-    fail "$unannotated nets without parasitics and $partial partly annotated after reading the SPEF"
+    with_output_to_variable listing { report_parasitic_annotation -report_unannotated }
+    set missing {}
+    set partly {}
+    set floating 0
+    set section ""
+    foreach line [split $listing "\n"] {
+      if {[regexp {^Found \d+ unannotated} $line]} {
+        set section unannotated
+        continue
+      }
+      if {[regexp {^Found \d+ partially} $line]} {
+        set section partial
+        continue
+      }
+      # drivers stand one space in, the loads of a partly annotated driver two
+      if {![regexp {^ (\S+)$} $line -> name]} {
+        continue
+      }
+      if {$section eq "partial"} {
+        lappend partly $name
+        continue
+      }
+      set driver [get_pins -quiet $name]
+      set net [expr {$driver eq "" ? "" : [get_nets -quiet -of_objects $driver]}]
+      if {$driver eq ""} {
+        # an input port's net carries the port's name
+        set driver [get_ports -quiet $name]
+        set net [expr {$driver eq "" ? "" : [get_nets -quiet $name]}]
+      }
+      set loads [expr {$net eq "" ? {} : [concat [get_pins -quiet -of_objects $net -filter "direction == input"] \
+        [get_ports -quiet -of_objects $net -filter "direction == output"]]}]
+      if {$driver ne "" && [llength $loads] == 0} {
+        incr floating
+      } else {
+        lappend missing $name
+      }
+    }
+    puts "flat_timing: $floating unannotated drivers reach no load"
+    if {[llength $missing] + [llength $partly] != $unannotated + $partial - $floating} {
+      fail "cannot read the list of unannotated drivers: $listing"
+    }
+    if {[llength $missing] || [llength $partly]} {
+      puts "flat_timing: without parasitics: [join [lrange [concat $missing $partly] 0 19] { }]"
+      fail "[llength $missing] nets without parasitics and [llength $partly] partly annotated after reading the SPEF"
+    }
   }
 }
 
-# constraints of the top, in this mode
+# constraints of the top, in this mode; with parasitics the tree is built, so port budgets count from the mean arrival
 set ::env(SIGNOFF_MODE) $mode
+set ::clock_tree_built [expr {!$no_spef}]
 foreach sdc $::env(SDC_FILES) {
   read_sdc $sdc
 }

@@ -62,7 +62,21 @@ scheme = "qualified"
 from = ["image_hold*", "stat_addr*", "stat_data*"]
 reason = "held data of the two handshakes, captured only under the synchronised request or acknowledge"
 
-[power.macro_mw]   # SRAM power at full rate, for the power and IR analysis
-fakeram7_64x256 = 1.8
-fakeram_256x128 = 2.4
-fakeram_256x64 = 1.5
+# the SRAMs lie inside the partitions, whose power comes from their own sign-off run with the SRAM powers at full rate
+# (signoff/lisp_pipe.toml), so the top lists none
+
+[[allow]]
+what = "constant_output"
+names = ["punt_data[56]", "punt_data[57]", "punt_data[58]"]
+reason = "the zero field 58:56 of the punt record (Interface, Punt record), driven by a tie cell in the partition"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_addr[0]", "apb_addr[1]"]
+reason = "APB addresses are byte addresses of 32-bit registers, so bits 1:0 are ignored (Interface, APB3 registers)"
+
+[[crossing]]
+scheme = "static"
+from = ["g_pipe[*].u_pipe.hdr_data"]
+to = ["hdr_data"]
+reason = "header record bits that a tie cell drives inside the partition (its [[allow]] constant outputs), constant for every action; the partition's views give them a constant function and no arc"

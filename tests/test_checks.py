@@ -256,6 +256,17 @@ def test_flat_timing_unannotated_net(tmp_path):
     assert "0 nets without parasitics and 1 partly annotated" in output
 
 
+def test_flat_timing_skips_a_driver_without_loads(tmp_path):
+    require(KIT_TCL, "kit")
+    nets = [(name, driver, loads + [("I", "u_dummy_load:A")] if name == "between" else loads, ohms)
+            for name, driver, loads, ohms in TOP_NETS]
+    status, output = flat(tmp_path, top_nets=nets, TOP_NETLIST=str(CASES / "flat_top_dummy_load.v"), MODES="func",
+                          CORNERS="SS")
+    assert status == 0, output
+    assert "1 unannotated drivers reach no load" in output
+    assert "flat_timing: PASS: func SS" in output
+
+
 def test_flat_timing_without_parasitics_never_passes(tmp_path):
     require(KIT_TCL, "kit")
     status, output = flat(tmp_path, NO_SPEF="1", MODES="func", CORNERS="FF")
