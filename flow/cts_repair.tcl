@@ -16,7 +16,29 @@ if {[info exists ::env(PLACE_HOOKS)]} {
   }
   set ::dpl_args $::env(DPL_ARGS)
 }
+# repair can place a buffer beyond the core, at the pin of a port on the die's edge; outside the core it would join
+# no fence, and a fenced region keeps out every cell of no group, so 43 such hold buffers at the top's north edge
+# found no site (DPL-0036). they move to the core's edge first.
+proc move_into_core {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] getType] ne "CORE"} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - ([$box xMax] - [$box xMin]))}]
+    set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - ([$box yMax] - [$box yMin]))}]
+    if {$x != [$box xMin] || $y != [$box yMin]} {
+      $inst setLocation $x $y
+      incr moved
+    }
+  }
+  puts "cts: $moved cells moved into the core"
+}
 proc legalise {} {
+  move_into_core
   if {[llength [info procs move_off_partitions]]} {
     move_off_partitions
     fence_new_cells

@@ -114,11 +114,9 @@ $(DIR)/5_1_grt.hash $(DIR)/5_1_grt.odb: private PLACE_HOOKS += flow/top_route_nd
 # the top's global route: ten congestion iterations and hold repair only (flow/top_global_route.tcl); with the
 # 291.2 um die the first route left 633 gcells of the north region over capacity (902 in all, x 160 to 260 um)
 GRT_TCL = flow/top_global_route.tcl
-# the detailed router's iterations are bounded so that the top reaches GDS in the session's time: with the north region
-# over capacity its first iteration had 25,224 violations at 20% after 6.5 minutes at fourteen threads, and 129,229 at
-# 80% after 27 minutes; the router counts its end iteration in (iterations 0 and 1 at a setting of 1), so the route stops
-# after its second iteration and the layout goes on with its violations
-ROUTE_END_ITER = 1
+# the detailed router's iterations are bounded as in the partition; the router counts its end iteration in. with the
+# 30 um north region over capacity, the first pass stopped after two iterations at 164,592 violations
+ROUTE_END_ITER = 16
 # hold margin of the repair on the routed block, with room left for flat timing at the top
 ECO_HOLD_MARGIN = 15
 FILL_CELLS = $(foreach flavour,R L SL,FILLERxp5_ASAP7_75t_$(flavour) FILLER_ASAP7_75t_$(flavour) DECAPx1_ASAP7_75t_$(flavour) \

@@ -258,14 +258,25 @@ figure is an estimate):
    * - M8 pitch 25, 10 and 6.5 um, M8 made ideal
      - every M8 strap
      - 5.03%, 1.39%, 1.27%
+   * - M8 pitch 10 um, M9 in groups of four 2 um straps a rail
+     - a 16 um pad a bump
+     - 2.37%
+   * - M8 pitch 10 um, M9 in groups of six 2 um straps a rail
+     - a 16 um pad a bump
+     - 2.07%
+   * - M8 2 um straps at an 8 um pitch, M9 in groups of six
+     - a 16 um pad a bump
+     - 1.69%
 
 So the M8 straps over the partitions must be about 10 um apart, since the
 partition's own 0.12 um M5 straps carry the current between them, and the
 single 1.6 um M9 strap of each rail every 50 um carries more than half of the
-rest. The kit allows M8 and M9 wires of at most 2 um, so the next grid needs
-groups of straps on each rail under its bumps. The via stacks of a denser M8
-also take M6 and M7 tracks over the partitions, where the pass-through bus
-runs, so the grid change waits for a top whose routing is clean.
+rest. The kit allows M8 and M9 wires of at most 2 um (M8.W.5, M9.W.5), so
+the last variant puts six straps of each rail side by side under its bumps.
+It reaches the top's 2% only with a pad's contact along the straps, which the
+bump file does not yet model, and the via stacks of its denser M8 take up to
+half of the M6 tracks over the partitions, so the change waits for a run that
+checks the routing beside it.
 
 Flat timing
 -----------

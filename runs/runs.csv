@@ -69,3 +69,8 @@ lisp_engine_first_pass,lisp_engine,cts,-379.7,-43672.4,-55.8,,not run,303314,"se
 lisp_engine_first_pass,lisp_engine,global_route,-451.5,-26317.0,-25.9,2252,not run,303314,"ten congestion iterations, 1538 gcells over in the north region; no repair"
 lisp_engine_first_pass,lisp_engine,route,,,,,164592,,"two detailed-route iterations at 14 threads, 71 min; 177292 violations after the first"
 lisp_engine_first_pass,lisp_engine,gds,,,,,not run,,"filled and streamed with the partition's GDS merged in, 196 cells"
+lisp_engine_first_pass,lisp_engine,signoff,-553.1,,-229.2,,78284,10332,"whole run without drc at 9c48bb7's configuration: 50030 shorts, IR 12.51%/8.18%, 20 checks pass or fail on stale pending rows"
+lisp_engine_routed_views,lisp_engine,place,-296.8,-90574.4,,,not run,,"routed partition views, 45 um north region (die 1167 um); north fence 43.1%"
+lisp_engine_routed_views,lisp_engine,cts,-137.4,-33225.7,-40.7,,not run,303253,"spine repeated at band centres: bands 1265.4-1283.3 ps, pins 876.5-897.3 ps; 11592 hold buffers"
+lisp_engine_routed_views,lisp_engine,global_route,-67.6,-3628.3,-14.8,0,not run,303253,"ten congestion iterations, no repair; no congestion report written"
+lisp_engine_routed_views,lisp_engine,route,,,,,1,,"17 detailed-route iterations at 14 threads, 79 min; 35420 after the first, one M3 spacing marker left"

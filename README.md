@@ -17,15 +17,18 @@ freeze derives (281.2 x 130 um), is routed, filled, streamed to GDS and
 judged by a whole `signoff` run: SIGNOFF OPEN with 26 checks passing, setup
 +12.9 ps, hold +5.9 ps and a static drop of 0.73%; open are one clock pin at
 60.44 ps against 60, 12 port registers at 54.9 ps of skew against 45, and 9
-pins over the slew limit. The top is built on the 291.2 um die against the
-partition's views after its tree: placed in its fences, its chains stitched
-as stripes and flushed, its clock tree (bands fed by a tree, a tap per band,
-partition pins led by 380 ps) built and repaired, and globally routed. Its
-north region is over routing capacity (1,538 gcells), so its detailed route
-is bounded at two iterations and goes on with its violations (164,592 after
-the second). The routed top is filled and streamed to GDS with the
-partition's GDS merged in (`make lisp_engine-gds`); no whole sign-off run,
-flat timing or IR analysis at the bumps has judged it yet.
+pins over the slew limit. The top's first pass, on the 291.2 x 1,152 um die
+and the partition's views after its tree, is placed, stitched, clocked,
+routed for two detailed-route iterations, filled, streamed to GDS and judged
+by a whole `signoff` run without drc: 20 checks pass or fail only on pending
+rows that nothing fails under any more; open are its routing (50,030 shorts in
+the north region, which was over capacity), setup -553.1 ps and hold
+-229.2 ps, clock skew and slew, electrical limits, a static drop of 12.5%
+against 2%, gate-level simulation of the synthesised top from one random
+start, and the partition's LEF and GDS against the views it was built on.
+Flat timing of the whole die agrees with sign-off's worst paths. The second
+pass, on the routed partition's views with a 45 um north region (die 291.2 x
+1,167 um) and a repeated clock spine, is being built.
 The RTL is frozen at commit `81c17a8`.
 
 ## Targets and results
