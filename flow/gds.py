@@ -21,22 +21,25 @@ for cell in layout.each_cell():
 for path in gds.split():
     layout.read(path)
 
-# a hardened block comes from its own GDS: its cells that share a name with the kit's take the kit's, the rest are added
+# a hardened block comes from its own GDS. Read into the layout with its cells overwriting those of the same name,
+# it replaces the block's abstract with its full hierarchy; its kit cells are the kit's own. A shape-only copy
+# through a cell mapping dropped the block's instances of cells that the layout already held (its standard cells).
 for path in (blocks if "blocks" in globals() else "").split():
     block_layout = pya.Layout()
     block_layout.read(path)
     if abs(block_layout.dbu - layout.dbu) > 1e-12:
         sys.exit(f"gds: ERROR: {path} has a database unit of {block_layout.dbu}, the layout {layout.dbu}")
-    source = block_layout.top_cell()
-    target = layout.cell(source.name)
-    if target is None:
-        sys.exit(f"gds: ERROR: the DEF places no {source.name}, the top cell of {path}")
-    target.clear()
-    mapping = pya.CellMapping()
-    # by name, top down, creating in the layout the cells that it lacks
-    mapping.from_names_full(layout, target.cell_index(), block_layout, source.cell_index())
-    target.copy_tree_shapes(source, mapping)
-    print(f"gds: {source.name} taken from {path}")
+    name = block_layout.top_cell().name
+    instances = block_layout.top_cell().child_instances()
+    if layout.cell(name) is None:
+        sys.exit(f"gds: ERROR: the DEF places no {name}, the top cell of {path}")
+    block_options = pya.LoadLayoutOptions()
+    block_options.cell_conflict_resolution = pya.LoadLayoutOptions.OverwriteCell
+    layout.read(path, block_options)
+    merged = layout.cell(name).child_instances()
+    if merged != instances:
+        sys.exit(f"gds: ERROR: {name} holds {merged} instances after the merge, {path} {instances}")
+    print(f"gds: {name} taken from {path}, {merged} instances")
 
 final = pya.Layout()
 final.dbu = layout.dbu

@@ -204,8 +204,10 @@ sdc, constrained, exceptions, structure, crossings and power.
      - 12.51% on VDD, 8.18% on VSS, against 2%
    * - gatesim
      - the final netlist passes; the synthesised top fails from the third random start
-   * - macros, lvs
+   * - macros
      - the partition's LEF after its tree, which the top holds, is not the routed one
+   * - lvs
+     - the GDS's ``lisp_pipe`` cell is not the partition's GDS
    * - levels
      - the partition's own run is OPEN
 
@@ -214,6 +216,14 @@ node of the north half was 420 um of unrepeated wire, which the routed top
 read at 542 ps and 1.29 ns of slew, so the north band's registers were clocked
 400 ps after the south band's. The top's clock now has a repeater at every band
 centre that a branch passes (``flow/top_cts.tcl``).
+
+The LVS failure was the GDS stage's own. Its merge of the partition's GDS
+copied shapes through a cell mapping, which drops the instances of cells that
+the layout already holds, so the first pass's ``lisp_pipe`` cell kept 2,552
+of the partition's 434,447 instances and none of its standard cells (found in
+the second pass by counting both cells in KLayout). The merge now reads the
+partition's GDS into the layout with its cells overwriting those of the same
+name, and stops unless the instance counts agree.
 
 The gate-level failure comes from the partition's credit assertion in
 ``upd_ctrl``. From a random start, the top's reset stages still hold random

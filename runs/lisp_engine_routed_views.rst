@@ -110,3 +110,117 @@ One Metal Spacing marker on M3 is left, between the punt return net
 (162.9, 1130.7 um). The first pass had 164,592 after two iterations. Fill
 placed 158,805 filler and decap cells, and the GDS was streamed with the
 partition's GDS merged in (138 MB, 194 cells).
+
+GDS merge
+---------
+
+A count of the merged cell in KLayout showed that the GDS stage had never
+merged the partition's layout properly: its copy of shapes through a cell
+mapping dropped the instances of every cell that the layout already held, so
+the ``lisp_pipe`` cell of both passes' GDS kept 2,552 of the partition's
+434,447 instances and none of its standard cells. That was the cause of the
+first pass's LVS failure ("lisp_pipe is not drawn as in its library"). The
+stage now reads the partition's GDS into the layout with its cells
+overwriting those of the same name, and stops unless the merged cell holds as
+many instances as the partition's own top cell::
+
+    gds: lisp_pipe taken from build/lisp_pipe/6_final.gds, 434447 instances
+    gds: build/lisp_engine/6_final.gds written, 219 cells
+
+Sign-off run
+------------
+
+``signoff run signoff/lisp_engine.toml`` with every check but drc (own
+``--out``, 29 minutes at eight jobs), and lvs and drc in a run of their own
+on the GDS with the merge fixed::
+
+    SIGNOFF FAIL lisp_engine (not signed off): 19 passed; failed: macros; open: gatesim, routing, ir, lvs, slack,
+      clocks, electrical, levels; not applicable: frozen, antenna, rebuilt, faults; not run: drc, record
+    FAIL  macros       7 of 8 items passed        (nothing fails under the pending row)
+    FAIL  lvs          7 of 8 items passed        (nothing fails under the pending row; the GDS with the merge fixed)
+
+So macros and lvs pass, and their rows were removed; lvs traces the metal
+and vias to the cells' pins, since the kit has no LVS deck.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - first pass (1,152 um die)
+     - second pass (1,167 um die)
+   * - routing
+     - 50,030 shorts, 78,284 markers
+     - 0 shorts, 1 marker (M3 spacing)
+   * - setup, SS
+     - -553.1 ps, 2,006 endpoints
+     - -307.1 ps, 555 endpoints
+   * - hold, FF
+     - -229.2 ps, 1,600 endpoints
+     - -62.0 ps, 1,054 endpoints
+   * - output hold, FF
+     - -203.5 ps, 1,548 outputs
+     - met
+   * - port-register skew, SS
+     - 285 ps, 520 registers
+     - 51.8 ps, 114 registers (limit 45.45)
+   * - clock-pin slew, TT
+     - 100.0 ps, 55 pins
+     - met
+   * - signal slew, SS
+     - 1,512 pins
+     - 82 pins (0.4345 ns, limit 0.32)
+   * - static drop, VDD and VSS
+     - 12.51% and 8.18%
+     - 13.57% and 8.19% (limit 2%)
+   * - power
+     - 579.9 mW
+     - 581.3 mW
+
+The worst setup path is the pass-through bus (``pt_north[20]_reg`` to
+``pt_out[20]_reg``): eight ``BUFx16f`` repeaters of about 137 ps each across
+the die, against the plan's 120 ps for every 280 um, and the north band's
+registers clocked 95 ps after the south band's, since the bands were
+balanced on placement parasitics. The hold misses lie on the partitions'
+``scan_in`` pins at FF, where the partition's first chain register sits
+behind its tree, and no repair ran after the tree's. Two top scan inputs
+(``scan_in[150]`` and ``scan_in[151]``) reach logic with no port buffer. The
+drop is the grid's, as in the first pass.
+
+Flat timing
+-----------
+
+``scripts/flat_timing.sh`` on the second pass's final netlists and
+extractions::
+
+    flat_timing: func SS: setup wns -307.1 ps, tns -97901.5 ps, hold wns -23.5 ps, SRAM input hold wns 9.4 ps
+    flat_timing: func FF: setup wns -115.2 ps, tns -216.9 ps, hold wns -67.0 ps, SRAM input hold wns 47.5 ps
+    flat_timing: shift SS: setup wns 648.6 ps, tns 0.0 ps, hold wns -7.0 ps, SRAM input hold wns 5954.4 ps
+    flat_timing: shift FF: setup wns 780.7 ps, tns 0.0 ps, hold wns -77.3 ps, SRAM input hold wns 5704.5 ps
+
+Setup equals sign-off's. Flat hold is up to 15 ps worse than the top's run on
+the partition's views: the worst path runs from ``hdr_ready[1]`` into
+``g_pipe[1].u_pipe/stat_drop_reg``, a register clocked 180 ps after the top's
+mean arrival at FF behind the partition's delay buffers.
+
+Own checks on the final netlists
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - result
+   * - scripts/check_withdrawn.py
+     - PASS, 83,837 instances in the top, 31,598 in the partition, none withdrawn
+   * - scripts/check_slvt.py
+     - PASS, 14.07% SLVT in the top, 3.77% in the partition (limit 32%)
+   * - scripts/check_passthrough.py
+     - PASS, exactly two flops on all 512 bits
+   * - scripts/run_four_state.sh
+     - PASS, 0 unknown control values at the top and in the partition
+   * - scripts/check_floorplan.py
+     - PASS, channels 9.97 to 10.02 um, north region 45.0 um, south 12.0 um
+
+The floorplan check first failed on one plain flop: hold repair had put a
+buffer between a synchroniser's two stages, and the check looked through one
+cell only. It now follows a chain of inverters and buffers.

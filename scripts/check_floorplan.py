@@ -12,7 +12,7 @@ import sys
 from openroad import Design, Tech
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"))
-from scan import ASYNC_FLOP, fed_by  # noqa: E402
+from scan import ASYNC_FLOP, PASS_CELL, driver_inst  # noqa: E402
 
 PIN_RULES = {
     "lisp_pipe": [
@@ -184,10 +184,28 @@ def check_stack(block, checker, channel_max, north_height, south_height):
                   f"north {north:.1f} um, south {south:.1f} um")
 
 
+def fed_through_buffers(inst, sources, depth=8):
+    """True if the flop's D comes from one of the sources through inverters and buffers only.
+
+    Hold repair can put buffers between a synchroniser's stages, so the chain may be longer than the one cell that
+    the scan swap allows.
+    """
+    driver = driver_inst(inst.findITerm("D").getNet())
+    for _ in range(depth):
+        if driver is None:
+            return False
+        if driver.getName() in sources:
+            return True
+        if not PASS_CELL.match(driver.getMaster().getName()):
+            return False
+        driver = driver_inst(driver.findITerm("A").getNet())
+    return False
+
+
 def check_scan(block, checker, exclude):
     flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("DFF")]
     first = {inst.getName() for inst in flops if exclude and re.search(exclude, inst.getName())}
-    second = {inst.getName() for inst in flops if inst.getName() not in first and fed_by(inst, first)}
+    second = {inst.getName() for inst in flops if inst.getName() not in first and fed_through_buffers(inst, first)}
     asynchronous = [inst for inst in flops if ASYNC_FLOP.match(inst.getMaster().getName())]
     plain = [inst.getName() for inst in flops
              if inst.getName() not in first | second and not ASYNC_FLOP.match(inst.getMaster().getName())]

@@ -17,24 +17,25 @@ freeze derives (281.2 x 130 um), is routed, filled, streamed to GDS and
 judged by a whole `signoff` run: SIGNOFF OPEN with 26 checks passing, setup
 +12.9 ps, hold +5.9 ps and a static drop of 0.73%; open are one clock pin at
 60.44 ps against 60, 12 port registers at 54.9 ps of skew against 45, and 9
-pins over the slew limit. The top's first pass, on the 291.2 x 1,152 um die
-and the partition's views after its tree, is placed, stitched, clocked,
-routed for two detailed-route iterations, filled, streamed to GDS and judged
-by a whole `signoff` run without drc: 20 checks pass or fail only on pending
-rows that nothing fails under any more; open are its routing (50,030 shorts in
-the north region, which was over capacity), setup -553.1 ps and hold
--229.2 ps, clock skew and slew, electrical limits, a static drop of 12.5%
-against 2%, gate-level simulation of the synthesised top from one random
-start, and the partition's LEF and GDS against the views it was built on.
-Flat timing of the whole die agrees with sign-off's worst paths. The second
-pass, on the routed partition's views with a 45 um north region (die 291.2 x
-1,167 um) and a repeated clock spine, is being built.
+pins over the slew limit. The top, on the 291.2 x 1,167 um die with a 45 um
+north region and the routed partition's views, is placed in its fences,
+stitched and flushed, clocked by a repeated spine with a tap per band,
+globally routed without overflow, detail-routed to one marker, filled,
+streamed to GDS with the partition's layout merged in, and judged by a whole
+`signoff` run: LVS, equivalence, RTL match, structure, crossings, power and
+the macros pass; open are setup -307.1 ps and hold -62.0 ps, slew on 82
+pins, a static drop of 13.6% against 2%, one routing marker, and gate-level
+simulation of the synthesised top from one random start. Flat timing of the
+whole die gives the same worst setup, and hold up to 15 ps worse than the
+top's run on the partition's views.
 The RTL is frozen at commit `81c17a8`.
 
 ## Targets and results
 
-Figures come from commits `0294d4e`, `5d88a36` and `4f13716` (the top's first pass on the 291.2 um die, its GDS and a partial sign-off run,
-runs/lisp_engine_first_pass.rst), from `7f24bb1` (the partition on the frozen outline routed, filled and signed off,
+Figures come from commits `3faea36` (the top's second pass on the routed partition's views, its GDS with the merge
+fixed at this README's commit, its sign-off run and flat timing, runs/lisp_engine_routed_views.rst), `9c48bb7` (the
+first pass's whole sign-off run and flat timing, runs/lisp_engine_first_pass.rst), `0294d4e`, `5d88a36` and `4f13716`
+(the top's first pass on the 291.2 um die), from `7f24bb1` (the partition on the frozen outline routed, filled and signed off,
 runs/lisp_pipe_outline.rst, "Routed pass"), from `402b4fd` (the top's global route with its repair,
 runs/lisp_engine_route.rst), from `6a35dc1` (the partition on the frozen
 outline through global route, runs/lisp_pipe_outline.rst), from `dc3cb79`
@@ -61,25 +62,27 @@ so all timing figures below are estimates.
 | `lisp_pipe` equivalence, gate-level sim, coverage, bench | pass | pass; coverage 100% of lines and branches | runs/lisp_pipe_outline.rst, "Routed pass" |
 | `lisp_pipe` LVS and routing rules | clean | pass (metal and vias traced to the cells' pins; the kit has no LVS deck) | runs/lisp_pipe_outline.rst, "Routed pass" |
 | `lisp_pipe` DRC | clean | passes on the 76 of 377 windows that the deck drew | runs/lisp_pipe_outline.rst, "Routed pass" |
-| `lisp_engine` setup at placement | about -45 ps | -230.3 ps on the placement estimate of the 291.2 um die (partition views after its tree); -232.3 ps on the 300 um die; best -142.1 ps on the layer-aware global-route estimate (`81c17a8`): **open**, missed after three attempts (signoff/pending) | runs/lisp_engine_first_pass.rst, runs/lisp_engine_place_repair.rst |
-| `lisp_engine` clock tree | spine with a tap per channel | bands fed by a tree: bands 1,375.9 to 1,396.0 ps, partition pins 982.0 to 1,002.9 ps, lead 373.0 to 414.0 ps against 380 (SS, placement parasitics); clock-pin slew at TT up to 100.7 ps, 70 pins over 60 | runs/lisp_engine_first_pass.rst |
-| `lisp_engine` after the tree's repair | no violation | hold -55.8 ps after 12,680 hold buffers (on the partitions' scan inputs); setup -379.7 ps with `scan_en` low, on scan hops (the scan flop's `SI` arcs have no condition) and on the pass-through and broadcast buses: **open** | runs/lisp_engine_first_pass.rst |
-| `lisp_engine` at global route | no overflow, no violation | 1,538 gcells of the north region over capacity (2,252 in all, x 160 to 260 um) after ten congestion iterations, 633 after thirty; setup -451.5 ps, hold -25.9 ps, no repair (it failed both ways tried): **open** | runs/lisp_engine_first_pass.rst |
+| `lisp_engine` setup at placement | about -45 ps | -296.8 ps on the placement estimate of the 1,167 um die (routed partition views); -230.3 ps on the 1,152 um die of the first pass; best -142.1 ps on the layer-aware global-route estimate (`81c17a8`): **open**, missed after three attempts (signoff/pending) | runs/lisp_engine_routed_views.rst, runs/lisp_engine_place_repair.rst |
+| `lisp_engine` clock tree | spine with a tap per channel | bands fed by a tree repeated at every band centre: bands 1,265.4 to 1,283.3 ps, partition pins 876.5 to 897.3 ps, lead 368.1 to 406.8 ps against 380 (SS, placement parasitics); first pass 1,375.9 to 1,396.0 ps | runs/lisp_engine_routed_views.rst |
+| `lisp_engine` after the tree's repair | no violation | setup -137.4 ps with `scan_en` low, hold -40.7 ps after 11,592 hold buffers (first pass -379.7 and -55.8 ps after 12,680): **open** | runs/lisp_engine_routed_views.rst |
+| `lisp_engine` at global route | no overflow, no violation | no gcell over capacity after ten congestion iterations (the first pass's 30 um north region had 1,538); setup -67.6 ps, hold -14.8 ps, no repair: **open** | runs/lisp_engine_routed_views.rst |
 | SRAM clock lead at FF | at least 50 ps | 28.1 ps (locator SRAM) and 44.1 ps (RLOC SRAM) on the routed partition of the frozen outline, 68.5 ps and more on the other nine: **open** | runs/lisp_pipe_outline.rst, "Routed pass" |
 | cells, partition | about 25,000 (estimate) | 18,051 standard cells at synthesis, 5,606 flops | signoff figures |
 | cells, top | about 18,000 (estimate) | 38,520 standard cells at synthesis, review case R6 | runs/lisp_engine_reset.rst |
 | SRAM macros | 88 | 88 | synthesis |
-| SLVT share | at most 32% per level | 8.6% partition, 10.4% top at synthesis | synthesis reports |
-| withdrawn cells | none in any netlist | none at synthesis | scripts/check_withdrawn.py |
-| pass-through | exactly two flop stages | two on all 512 bits, synthesized netlist | scripts/check_passthrough.py |
+| SLVT share | at most 32% per level | 3.77% partition, 14.07% top in the final netlists (8.6% and 10.4% at synthesis) | scripts/check_slvt.py, runs/lisp_engine_routed_views.rst |
+| withdrawn cells | none in any netlist | none in the final netlists (83,837 top and 31,598 partition instances) and at synthesis | scripts/check_withdrawn.py |
+| pass-through | exactly two flop stages | two on all 512 bits, final netlist | scripts/check_passthrough.py |
 | scan | chains of at most 500 flops, flushed | partition 16 chains of 350 to 351; top 24 chains (4 on `apb_clk`) of 172 to 476; both flushed, a broken chain rejected at each level | scripts/scan_flush.sh |
 | partition utilization | 54% | 52.3% at global placement on the frozen outline (281.2 x 130 um), inside the check's 3% tolerance; 54% of the core after the ECO (flow's report) | runs/lisp_pipe_outline.rst |
-| channels | plain, at most 12 um | 10 um | scripts/check_floorplan.py |
+| channels | plain, at most 12 um | 9.97 to 10.02 um; north region 45 um, south 12 um | scripts/check_floorplan.py |
 | mutants | 85% of 30, 70% of 20 control | partition 27 of 30 and 18 of 20 (routed pass); top 29 of 30 (after the token change) | `signoff` mutants |
 | coverage | 90% of lines and branches | partition 100% and 100% (routed pass); top 100% and 100% (commit `318d736`) | `signoff` coverage |
-| four-state reset | no control output unknown | none unknown, synthesized netlists | scripts/run_four_state.sh |
-| static IR drop, top | 2.0% | not run; bump sites on the M9 straps, 50 um apart on each rail (`make bumps`) | signoff/lisp_engine.bumps.toml |
-| top routed, DRC, LVS | clean | 164,592 violations after two detailed-route iterations (177,292 after the first); GDS written (160 MB, 196 cells); DRC and LVS not run: **open** | runs/lisp_engine_first_pass.rst |
+| four-state reset | no control output unknown | none unknown, final netlists of both levels | scripts/run_four_state.sh |
+| static IR drop, top | 2.0% | 13.57% on VDD (middle of channel_1, whose rails reach M8 only at the die edges) and 8.19% on VSS, fed at the bump sites on the M9 straps 50 um apart on each rail: **open**; grid estimates near 2% with M8 every 8 to 10 um and grouped M9 straps | runs/lisp_engine_routed_views.rst, runs/lisp_engine_first_pass.rst |
+| top routed, DRC, LVS | clean | one M3 spacing marker after 17 detailed-route iterations, 0 opens and shorts (first pass: 50,030 shorts); LVS passes as traced; DRC: see the sign-off run | runs/lisp_engine_routed_views.rst |
+| `lisp_engine` setup and hold, routed | no violation | setup -307.1 ps at SS on 555 endpoints (the pass-through bus), -187.0 at TT, -115.2 at FF; hold -62.0 ps at FF on 1,054 endpoints (the partitions' `scan_in` pins): **open** (first pass -553.1 and -229.2 ps) | runs/lisp_engine_routed_views.rst |
+| flat timing, whole die | no violation | func SS setup -307.1 ps, hold -23.5 ps; func FF -115.2 and -67.0 ps; shift SS and FF hold -7.0 and -77.3 ps; SRAM input hold +9.4 ps (SS) and +47.5 ps (FF): **open** (first pass: setup -553.1 ps) | scripts/flat_timing.sh, runs/lisp_engine_routed_views.rst |
 
 ## What is closed and what is open
 
@@ -91,26 +94,34 @@ withdrawn-cell check, synthesis, the partition at its frozen outline through
 placement, scan, clock tree, routing, ECO, fill, GDS, routed views and a whole
 sign-off run (setup, hold, IR, DRC on the windows drawn, LVS as traced,
 routing, equivalence, gate-level simulation, coverage, mutants), the top's
-fenced placement, its scan chains by clock domain and its clock tree to plan,
-the scan flush at both levels, and the project's own checks for the
-pass-through, the SLVT share, the four-state reset simulation and flat timing.
+fenced placement, its scan chains by clock domain, its repeated clock spine,
+a global route without overflow, GDS with the partition's layout merged in,
+and a whole sign-off run in which LVS (as traced), equivalence, the RTL
+match, structure, crossings, constraints, power and the macros pass, the scan
+flush at both levels, flat timing of the whole die, and the project's own
+checks for the pass-through, the SLVT share, withdrawn cells, the floorplan
+and the four-state reset simulation on the final netlists.
 
 Open, each with its figure in `signoff/pending`: at the partition, one clock
 pin 0.44 ps over the slew limit, port-register skew on 12 punt record
 registers behind a split buffer, 9 pins over the signal slew limit, and the
 SRAM clock lead of 50 ps at FF (28.1 ps on the locator SRAM); at the top,
-its timing at placement (the pass-through bus, the bucket reset fanout and
-the punt grant), the scan hops that the scan flop's unconditional `SI` arcs
-time at the core period, hold on the partitions' scan inputs, the north
-region's routing capacity after the tree's hold buffers, its routing
-violations, and its sign-off, flat timing, and power and IR at its bump sites.
+its timing at placement, setup on the pass-through bus (-307.1 ps), hold on
+the partitions' scan inputs at FF (-62.0 ps) with no repair after the tree's,
+port-register skew (51.8 ps against 45.45), 82 slew pins, one routing marker,
+the DRC deck's markers, the static drop (13.6% against 2%, a grid to be
+rebuilt with M8 straps every 8 to 10 um and grouped M9 straps), gate-level
+simulation of the synthesised top from one random start (a partition
+assertion that fires before reset has reached it), and the partition's own
+OPEN verdict, which the top's levels check inherits.
 
 RTL freeze: the RTL is frozen at commit `81c17a8`, the last commit that
 changed `rtl/`. The routed partition after its ECO holds 3,889.0 um2 of
 standard cells, 166.7 um2 of taps and 15,257.8 um2 of SRAMs, so 54%
 utilization gives a partition of 281.2 x 130 um (core 280.12 x 127.71 um) and
-a top die of 291.2 x 1,152 um (doc/spec.rst, "Outline at RTL freeze"). Later
-RTL changes need a reason from a report, a review or a failing test.
+a top die of 291.2 x 1,167 um with its 45 um north region (doc/spec.rst,
+"Outline at RTL freeze" and "Die size"). Later RTL changes need a reason from
+a report, a review or a failing test.
 
 Weaknesses that are known and listed: five mutant survivors in the partition
 and one in the top change only data while valid is low, SRAM reads whose data
@@ -118,10 +129,11 @@ is unused, or stall timing under back-pressure, none of which the
 specification defines at the ports. A second mutant draw (`--seed 2`) of the
 top's bench is below its bar (24 of 30) and its survivors have no better test
 yet. The cell-count script counts the top's kept reset-stage modules as macros
-(12 listed instead of 8). The top is built on the partition's views after
-its clock tree (placement parasitics), while sign-off and flat timing read
-the routed partition, whose port registers sit about 30 ps earlier; the
-top's flow gave its hold repair no routed estimate (runs/lisp_engine_first_pass.rst).
+(12 listed instead of 8). The top's flow repairs hold only after the tree,
+on placement parasitics, and has no repair at global route or after routing,
+since an ECO on the routed top reroutes the whole die (runs/lisp_engine_first_pass.rst).
+The IR figures of the grid variants are estimates from scratch sessions with
+the partitions' power alone (runs/lisp_engine_first_pass.rst, "Sign-off run").
 The flow's setup repair holds `scan_en` low, but the kit's scan flop keeps
 unconditional arcs on `SI`, so scan hops are still timed at the core period.
 
@@ -135,8 +147,8 @@ Only a `SIGNOFF PASS` from `signoff` counts as signed off.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: model tests, lock, design, bench and mutants at both levels, `lisp_pipe` through global placement with its checks, the floorplan check, the early sign-off runs and the project's own checks |
-| `make place` | both levels through placement from a clean checkout |
-| `make lisp_pipe-STAGE` | one stage of the partition: `synth`, `floorplan`, `place`, `scan`, `scan_flush`, `cts`, `cts_views` (the views after the tree that the top is built on), `global_route`, `route`, `eco`, `final`, `gds`, `views` |
+| `make place` | both levels through placement from a clean checkout (the partition to its routed views first) |
+| `make lisp_pipe-STAGE` | one stage of the partition: `synth`, `floorplan`, `place`, `scan`, `scan_flush`, `cts`, `cts_views` (views after the tree, for a top started before the partition is routed), `global_route`, `route`, `eco`, `final`, `gds`, `views` |
 | `make bumps` | the top's bump sites for the IR analysis, from its floorplan |
 | `make signoff` | every level to GDS and views, `signoff` at both levels and the project's own checks (hours; outside CI) |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF, SDC and pin order for chip integration |
