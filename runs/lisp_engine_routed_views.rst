@@ -140,7 +140,16 @@ on the GDS with the merge fixed::
     FAIL  lvs          7 of 8 items passed        (nothing fails under the pending row; the GDS with the merge fixed)
 
 So macros and lvs pass, and their rows were removed; lvs traces the metal
-and vias to the cells' pins, since the kit has no LVS deck.
+and vias to the cells' pins, since the kit has no LVS deck. The drc run (fourteen
+jobs, 22 minutes) drew 702 of the die's 3,510 windows::
+
+    OPEN  drc          3 of 4 items passed, 1293 s
+        fail rule/M6.W.2: 1112 of 'Max. vertical width of M6 : 640nm' at (162.84, 1131.08) in lisp_engine, ...
+        note: 229361 markers lie in 16 rules that stock blocks break too, and are not judged
+
+The M6.W.2 markers were not traced to their shapes in this pass; the first
+lie in the north region, where the grid's via stacks from M8 to M5 land on
+M6 beside the top's own wires.
 
 .. list-table::
    :header-rows: 1

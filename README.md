@@ -24,7 +24,8 @@ globally routed without overflow, detail-routed to one marker, filled,
 streamed to GDS with the partition's layout merged in, and judged by a whole
 `signoff` run: LVS, equivalence, RTL match, structure, crossings, power and
 the macros pass; open are setup -307.1 ps and hold -62.0 ps, slew on 82
-pins, a static drop of 13.6% against 2%, one routing marker, and gate-level
+pins, a static drop of 13.6% against 2%, one routing marker, 1,112 markers
+of one DRC rule (M6.W.2) on the windows drawn, and gate-level
 simulation of the synthesised top from one random start. Flat timing of the
 whole die gives the same worst setup, and hold up to 15 ps worse than the
 top's run on the partition's views.
@@ -32,8 +33,9 @@ The RTL is frozen at commit `81c17a8`.
 
 ## Targets and results
 
-Figures come from commits `3faea36` (the top's second pass on the routed partition's views, its GDS with the merge
-fixed at this README's commit, its sign-off run and flat timing, runs/lisp_engine_routed_views.rst), `9c48bb7` (the
+Figures come from commits `3faea36` and `86679f2` (the top's second pass on the routed partition's views, routed at
+the first, its GDS with the merge fixed, sign-off run with drc and flat timing at the second,
+runs/lisp_engine_routed_views.rst), `9c48bb7` (the
 first pass's whole sign-off run and flat timing, runs/lisp_engine_first_pass.rst), `0294d4e`, `5d88a36` and `4f13716`
 (the top's first pass on the 291.2 um die), from `7f24bb1` (the partition on the frozen outline routed, filled and signed off,
 runs/lisp_pipe_outline.rst, "Routed pass"), from `402b4fd` (the top's global route with its repair,
@@ -80,7 +82,7 @@ so all timing figures below are estimates.
 | coverage | 90% of lines and branches | partition 100% and 100% (routed pass); top 100% and 100% (commit `318d736`) | `signoff` coverage |
 | four-state reset | no control output unknown | none unknown, final netlists of both levels | scripts/run_four_state.sh |
 | static IR drop, top | 2.0% | 13.57% on VDD (middle of channel_1, whose rails reach M8 only at the die edges) and 8.19% on VSS, fed at the bump sites on the M9 straps 50 um apart on each rail: **open**; grid estimates near 2% with M8 every 8 to 10 um and grouped M9 straps | runs/lisp_engine_routed_views.rst, runs/lisp_engine_first_pass.rst |
-| top routed, DRC, LVS | clean | one M3 spacing marker after 17 detailed-route iterations, 0 opens and shorts (first pass: 50,030 shorts); LVS passes as traced; DRC: see the sign-off run | runs/lisp_engine_routed_views.rst |
+| top routed, DRC, LVS | clean | one M3 spacing marker after 17 detailed-route iterations, 0 opens and shorts (first pass: 50,030 shorts); LVS passes as traced; DRC on 702 of 3,510 windows: 1,112 markers of M6.W.2 (M6 vertical width), **open** | runs/lisp_engine_routed_views.rst |
 | `lisp_engine` setup and hold, routed | no violation | setup -307.1 ps at SS on 555 endpoints (the pass-through bus), -187.0 at TT, -115.2 at FF; hold -62.0 ps at FF on 1,054 endpoints (the partitions' `scan_in` pins): **open** (first pass -553.1 and -229.2 ps) | runs/lisp_engine_routed_views.rst |
 | flat timing, whole die | no violation | func SS setup -307.1 ps, hold -23.5 ps; func FF -115.2 and -67.0 ps; shift SS and FF hold -7.0 and -77.3 ps; SRAM input hold +9.4 ps (SS) and +47.5 ps (FF): **open** (first pass: setup -553.1 ps) | scripts/flat_timing.sh, runs/lisp_engine_routed_views.rst |
 
@@ -109,7 +111,7 @@ SRAM clock lead of 50 ps at FF (28.1 ps on the locator SRAM); at the top,
 its timing at placement, setup on the pass-through bus (-307.1 ps), hold on
 the partitions' scan inputs at FF (-62.0 ps) with no repair after the tree's,
 port-register skew (51.8 ps against 45.45), 82 slew pins, one routing marker,
-the DRC deck's markers, the static drop (13.6% against 2%, a grid to be
+1,112 DRC markers of M6's width rule, the static drop (13.6% against 2%, a grid to be
 rebuilt with M8 straps every 8 to 10 um and grouped M9 straps), gate-level
 simulation of the synthesised top from one random start (a partition
 assertion that fires before reset has reached it), and the partition's own
