@@ -77,13 +77,11 @@ Survivors
    * - top, seed 2
      - 12
      - bit 3 of the instance ID compare of pipe 2 ignored
-     - open: visible at the ports, but the top's cases have no instance ID one
-       bit away from a table entry; needs a template in the top's cases
+     - killed by ``punt`` (instance sweep, "Second draw" below)
    * - top, seed 2
      - 13
      - bit 2 of pipe 5's credit count inverted
-     - open: changes run lengths of ``r5``, ``power_up`` and ``test_mode``
-       but no check; not analysed
+     - killed by ``stall`` (credit check, "Second draw" below)
    * - top, seed 2
      - 18
      - APB reset synchroniser bypassed
@@ -96,8 +94,8 @@ Survivors
    * - top, seed 2
      - 26
      - image armed flag of the configuration crossing inverted
-     - open: changes run lengths of ``apb``, ``core_reset``, ``apb_reset``
-       and ``r5`` but no check; not analysed
+     - killed by ``r5`` (writes cut by the shortest core reset, "Second draw"
+       below)
    * - top, seed 2
      - 27
      - clock of pipe 4's update FIFO entry inverted
@@ -173,7 +171,7 @@ Results
      - 20 of 20
    * - top ``--seed 2``, all
      - 23 of 30 (below the bar of 26)
-     - 23 of 30 (below the bar)
+     - 23 of 30 (below the bar); 26 of 30 with the checks of "Second draw"
    * - top ``--seed 2``, control
      - 18 of 20
      - 18 of 20
@@ -208,3 +206,188 @@ Failed or unchecked
   independent of the RTL.
 * The mutant counts above were taken with the reset runs as extra runs; with
   them in the bench lists the mutant check was not run again before landing.
+
+Second draw
+-----------
+
+The top's second mutant draw (``--seed 2``) left mutants 12, 13 and 26 open.
+Each changes what the interface specification defines at the ports, and each
+now has a check in the top's testbench that fails on it. The design and the
+draw are unchanged.
+
+Survivors
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - what is seen at the ports
+     - outcome
+   * - 12
+     - bit 3 of the IID compare of instance row 7 of pipe 2 stuck at 0
+     - row 7 is invalid in the loaded tables, so no lookup used the compare;
+       with a valid row 7 whose IID has bit 3 set, that IID is unknown and the
+       IID with bit 3 clear is found
+     - killed by ``punt`` (instance sweep)
+   * - 13
+     - bit 2 of pipe 5's credit count after the credit return inverted
+     - ``upd_ready`` toggles every cycle with every FIFO empty, and with pipe
+       5's header port held the top takes 10 words instead of 4
+     - killed by ``stall`` (credit check)
+   * - 26
+     - armed flag of the configuration crossing inverted
+     - a configuration request still high when a core reset ends is taken, so
+       a write that is refused at the reset reaches the first lookups after it;
+       in normal operation the image is taken one ``clk`` cycle later, which no
+       port rule can see
+     - killed by ``r5`` (writes cut by the shortest core reset)
+
+Checks added
+~~~~~~~~~~~~
+
+Instance table. ``model/gen_iid_cases.py`` writes two instance tables with all
+sixteen rows valid, the second holding the complement of every IID of the
+first, and for each row a descriptor with its IID and 24 descriptors with the
+IID changed in one bit. The IIDs are at least three bits apart. The expected
+records come from the reference model on the loaded tables with the instance
+table replaced, and every changed IID must give a punt with reason 3. At the
+end of ``punt`` each table is written, its 400 descriptors are sent on every
+pipe and checked against the model's records, and the loaded rows are written
+back.
+
+Update credits. During the credit bursts at the start of ``stall`` the
+testbench counts the words that the top accepts and, on each pipe, the write
+slots that the port timing model finds on ``desc_ready``. A word that writes
+a table leaves its pipe's FIFO at its write slot. At every edge, no pipe may
+hold more than four words that have not left its FIFO, ``upd_ready`` must be
+low while some pipe holds four, and ``upd_ready`` must be high once the slots
+seen eight edges earlier leave room in every pipe. The phase sends 24 words
+with every header port ready, then holds one pipe's header port at a time with
+traffic on every pipe and sends ten words, of which exactly four must be taken
+while that pipe is stalled. At the end every pipe must show a write slot for
+every word taken.
+
+The eight-edge lag covers the credit pulse, the trunk registers and the credit
+counter, for which the specification gives no cycle count. The RTL passes
+with a lag of six edges and fails with five.
+
+Configuration image. A successful write written through ``write_config`` is
+now in use from the ``apb_clk`` edge at which it completes, rather than from
+the next falling edge. ``r5`` sends descriptors on every pipe without a break
+and cuts a write of OUTER_TTL by a core reset of 20.1 ns (two ``apb_clk``
+cycles) at 60 phases, 0.9 ns apart. Records of lookups accepted after a
+refused write's reset must not carry its TTL, and a completed write is checked
+from its completion edge. Eight writes then follow back to back, each setup
+phase right after the previous access phase, each in use from its completion
+edge.
+
+A core reset now also clears the bench's record of which pipes have seen a
+new image, because the reloaded image may be older than one seen before the
+reset.
+
+Each new check was seen to fail once. The faults were applied in copies of
+the testbench and the RTL outside the repository.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - failing input
+     - message
+   * - ``upd_ready`` high with room
+     - mutant 13
+     - ``upd_ready 0 with room in every pipe for 8 edges``
+   * - four words a pipe, ``upd_ready`` low at four, four taken while stalled
+     - mutant 13 with the rule above off
+     - ``pipe 5: 5 words sent and not yet applied``, ``10 update words taken
+       while pipe 5 was stalled``
+   * - a write slot for every word
+     - pipe 7's header port left held
+     - ``pipe 7: write slots for 94 of 98 words``
+   * - only table writes, no core reset during the check
+     - a word of a reserved table, a core reset
+     - ``a word that writes no table row alone taken``, ``core reset during
+       the credit check``
+   * - instance sweep
+     - mutant 12
+     - header of templates 880 and 884 (row 7 of the second table, its IID and
+       its bit-3 change) on pipe 2
+   * - refused write after the reset
+     - mutant 26
+     - ``write of TTL 68 refused at a core reset, but 104 records after the
+       reset carry it``
+   * - completed write in use
+     - image expected 40 cycles before the write; RTL that skips the register
+       update when the write completes inside a core reset
+     - header mismatches
+   * - records after each reset, both outcomes at the shortest reset
+     - traffic stopped, four phases only
+     - ``no record after the core reset``, ``0 completed and 4 refused``
+   * - transition ended by the write, back-to-back writes
+     - hook off, second write to ID
+     - ``did not end its image transition``, ``slverr 1``
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - before
+     - after
+   * - top ``--seed 2``, all
+     - 23 of 30
+     - 26 of 30
+   * - top ``--seed 2``, control
+     - 18 of 20
+     - 18 of 20
+   * - top, all
+     - 29 of 30
+     - 29 of 30
+   * - top, control
+     - 20 of 20
+     - 20 of 20
+
+Lines from the reports::
+
+    FAIL  mutants      1 of 2 items passed, 682 s
+            fail all: 76.667 % (at least 85), 23 of 30 caught (0 others proved equivalent, 2 set aside)
+    PASS  mutants      2 of 2 items passed, 662 s
+    12,all,caught,test=punt,"rtl/pipe/iid_table.sv:40: bit 3 of 'entry_iid[i]' stuck at 0 in 'entry_iid[i] == s0_iid' ..."
+    13,all,caught,test=stall,"rtl/top/update_path.sv:28: u_update_path.credits_kept[17] inverted ..."
+    26,all,caught,test=r5,rtl/top/cfg_image.sv:28: u_cfg_image.armed inverted
+    PASS  bench        16 of 16 items passed, 46 s
+
+The survivors of the second draw that stay are 6, 18, 24 and 27 and the
+control mutants 92 and 99, each listed with its reason above. The default
+draw keeps mutant 21.
+
+The bench check passes on the RTL, 16 of 16 items. ``r5`` grows from 11,090
+to 24,815 cycles, ``punt`` from 21,683 to 28,254 and ``stall`` from 9,804 to
+13,914 (the earlier figures from the bench of the first mutant run, with no
+mutant on). The workload run is unchanged at 9,221 cycles, and the twelve runs
+take 8.1 s together.
+
+Failed or unchecked
+~~~~~~~~~~~~~~~~~~~
+
+* The credit lag of eight edges is the testbench's bound. The specification
+  gives no cycle count for the credit return.
+* The specification says that a configuration write refused at a core reset
+  has no effect. When the core has taken the image just before its reset, the
+  records built before the reset carry the new value and may reach the header
+  port, so the check covers only lookups accepted after the reset.
+* Mutant 26 also moves every image capture one ``clk`` cycle later. The
+  specification gives the crossing a few ``apb_clk`` wait states, so this part
+  stays unseen.
+* No test compares the output of ``model/gen_iid_cases.py`` with the
+  committed case files.
+* The fault-injection copies used to see each check fail are not kept. The
+  guards that stop a check which cannot run (case files missing, too few
+  RLOC rows, a pipe that does not stall) were not made to fail.
+* Coverage and gate-level simulation were not run with the longer runs.
+* The default draw ran on the testbench before its last edits, which changed
+  comments and one message and removed a count that could not fail.

@@ -5,7 +5,7 @@ module lisp_engine_tb;
 
   localparam int NPIPE = 8;
   localparam int MAX_LOAD = 256;
-  localparam int MAX_TEMPLATES = 1024;
+  localparam int MAX_TEMPLATES = 2048;
   localparam int MAX_VARIANTS = 2048;
   localparam int MAX_MID = 64;
   localparam int MAX_POOL = 4096;
@@ -19,6 +19,8 @@ module lisp_engine_tb;
   localparam int SHAPER_INTERVAL = 300;
   localparam int SHAPER_MARGIN = 100;
   localparam int TRACE_CYCLES = 4000;
+  localparam int IID_WORDS = 16;
+  localparam int CREDIT_LAG = 8;
 
   localparam int POOL_MIX = 0;
   localparam int POOL_MISS = 1;
@@ -26,6 +28,7 @@ module lisp_engine_tb;
   localparam int POOL_ORDER = 3;
   localparam int POOL_STAGED = 4;
   localparam int POOL_ENCAP = 5;
+  localparam int POOL_IID = 6;
 
   localparam logic [11:0] A_ID = 12'h000;
   localparam logic [11:0] A_ENABLE = 12'h004;
@@ -116,6 +119,9 @@ module lisp_engine_tb;
   logic [127:0] punt_plan [0:23];
   logic [127:0] shaper_plan [0:2];
   logic [79:0] register_mem [0:MAX_REGS-1];
+  logic [31:0] iid_sizes [0:3];
+  logic [159:0] iid_load [0:3*IID_WORDS-1];
+  logic [23:0] iid_index [0:MAX_TEMPLATES-1];
 
   int n_load;
   int n_templates;
@@ -158,6 +164,7 @@ module lisp_engine_tb;
   cfg_t cfg_cur;
   cfg_t cfg_old;
   bit cfg_transition;
+  bit cfg_end_on_write;
   bit cfg_new_seen [NPIPE];
   logic [8:0] enable_cfg;
   bit enable_stable;
@@ -261,6 +268,21 @@ module lisp_engine_tb;
   logic [160:0] upd_q [$];
   bit upd_acc;
   bit upd_tracked;
+
+  // update credits at the ports
+  bit credit_on;
+  int credit_words;
+  int credit_left [NPIPE];
+  int credit_lagged [NPIPE][CREDIT_LAG];
+  bit slot_seen [NPIPE];
+  longint credit_edges;
+
+  // image in use after a core reset
+  bit image_watch;
+  longint image_from;
+  logic [7:0] image_ttl;
+  int image_old;
+  int image_new;
 
   // pass-through
   logic [511:0] pt_cap1;
@@ -399,6 +421,7 @@ module lisp_engine_tb;
 
     up = core_judged && !core_effect && core_low == 0;
     for (int k = 0; k < NPIPE; k++) begin
+      slot_seen[k] = 0;
       if (!up) begin
         timing_on[k] = 0;
         ready_seen[k] = 0;
@@ -417,6 +440,7 @@ module lisp_engine_tb;
           if (desc_ready[k] === 1'b0 && writes_owed[k] > 0) begin
             writes_owed[k]--;
             slots_inferred++;
+            slot_seen[k] = 1;
             timing[k].ready = 0;
           end else begin
             fail($sformatf("pipe %0d: desc_ready %b, the timing model gives %0b (stall %0b, %0d records held, %0d writes owed)",
@@ -442,6 +466,62 @@ module lisp_engine_tb;
       end
     end
     enable_was_stable = enable_stable;
+  endfunction
+
+  // each word taken uses one of every pipe's four credits, and its write slot
+  // on a pipe returns it. upd_ready must be low while a pipe has none left and
+  // high once the slots seen CREDIT_LAG edges earlier leave room in every pipe.
+  // The lag allows for the credit pulse, its trunk registers and the counter,
+  // for which the specification gives no cycle count.
+  function automatic void credit_edge();
+    bit room;
+    int slot;
+    if (!credit_on)
+      return;
+    if (core_low != 0 || core_effect) begin
+      fail("core reset during the credit check");
+      credit_on = 0;
+      return;
+    end
+    slot = int'(credit_edges % CREDIT_LAG);
+
+    room = 1;
+    for (int k = 0; k < NPIPE; k++) begin
+      if (upd_ready === 1'b1 && credit_words - credit_left[k] >= UPD_FIFO_DEPTH)
+        fail($sformatf("upd_ready high while pipe %0d holds %0d words that have not left its FIFO", k,
+                       credit_words - credit_left[k]));
+      if (credit_words - credit_lagged[k][slot] >= UPD_FIFO_DEPTH)
+        room = 0;
+    end
+    if (credit_edges >= CREDIT_LAG && room && upd_ready !== 1'b1)
+      fail($sformatf("upd_ready %b with room in every pipe for %0d edges (%0d words taken)", upd_ready, CREDIT_LAG,
+                     credit_words));
+
+    if (upd_acc) begin
+      if (upd_data[159:156] > 4'd3)
+        fail("an update word other than an instance, map-cache, locator-set or RLOC row taken during the credit check");
+      credit_words++;
+    end
+    for (int k = 0; k < NPIPE; k++) begin
+      if (slot_seen[k])
+        credit_left[k]++;
+      if (credit_words - credit_left[k] > UPD_FIFO_DEPTH)
+        fail($sformatf("pipe %0d: %0d words sent and not yet applied, %0d credits", k, credit_words - credit_left[k],
+                       UPD_FIFO_DEPTH));
+      credit_lagged[k][slot] = credit_left[k];
+    end
+    credit_edges++;
+  endfunction
+
+  function automatic void credit_start();
+    credit_words = 0;
+    credit_edges = 0;
+    for (int k = 0; k < NPIPE; k++) begin
+      credit_left[k] = 0;
+      for (int i = 0; i < CREDIT_LAG; i++)
+        credit_lagged[k][i] = 0;
+    end
+    credit_on = 1;
   endfunction
 
   // punt matching: delivered records must be a subsequence of the records
@@ -598,6 +678,12 @@ module lisp_engine_tb;
     end
     mprev[k] = chosen;
     headers_checked++;
+    if (image_watch && e.accept > image_from && got[H_ACTION_HI:H_ACTION_LO] == ACT_ENCAP) begin
+      if (got[223:216] == image_ttl)
+        image_new++;
+      else
+        image_old++;
+    end
     if (used_new && !e.strict)
       cfg_new_seen[k] = 1;
 
@@ -654,6 +740,7 @@ module lisp_engine_tb;
       mprev[k] = 0;
       fifo_known[k] = 0;
       clean[k] = 0;
+      cfg_new_seen[k] = 0;
     end
     punts_sent = 0;
     upd_drops_expected = 0;
@@ -719,6 +806,7 @@ module lisp_engine_tb;
     cfg_cur = '{dport: DPORT_DEFAULT, ttl: TTL_DEFAULT};
     cfg_old = cfg_cur;
     cfg_transition = 0;
+    cfg_end_on_write = 0;
     enable_cfg = 9'h1FF;
     enable_stable = 1;
     ready_always = 0;
@@ -755,6 +843,14 @@ module lisp_engine_tb;
     window_start = 0;
     timing_edges = 0;
     enable_was_stable = 1;
+    credit_on = 0;
+    credit_words = 0;
+    credit_edges = 0;
+    image_watch = 0;
+    image_from = 0;
+    image_ttl = '0;
+    image_old = 0;
+    image_new = 0;
     slots_inferred = 0;
     for (int i = 0; i < 64; i++)
       lookups0_history[i] = 0;
@@ -799,6 +895,8 @@ module lisp_engine_tb;
       timing_on[k] = 0;
       ready_seen[k] = 0;
       writes_owed[k] = 0;
+      slot_seen[k] = 0;
+      credit_left[k] = 0;
       for (int i = 0; i < 8; i++)
         sweep_hist[k][i] = 0;
     end
@@ -942,6 +1040,7 @@ module lisp_engine_tb;
 
     lookups0_history[cycle % 64] = lookups[0];
     timing_edge();
+    credit_edge();
   end
 
   always @(posedge apb_clk) begin
@@ -1080,6 +1179,8 @@ module lisp_engine_tb;
     end
     rdata = apb_rdata;
     slverr = apb_slverr;
+    if (write && cfg_end_on_write && slverr === 1'b0)
+      cfg_end();
     @(negedge apb_clk);
     apb_sel = 1'b0;
     apb_enable = 1'b0;
@@ -1125,13 +1226,20 @@ module lisp_engine_tb;
     cfg_transition = 0;
   endfunction
 
+  // lookups accepted after the edge at which the write completes must see it
+  task automatic write_config(logic [11:0] addr, logic [31:0] data, cfg_t next);
+    cfg_begin(next);
+    cfg_end_on_write = 1;
+    expect_write(addr, data, 0);
+    cfg_end_on_write = 0;
+    if (cfg_transition)
+      fail($sformatf("write of %h did not end its image transition", addr));
+    cfg_end();
+  endtask
+
   task automatic write_header_fields(logic [15:0] dport, logic [7:0] ttl);
-    cfg_begin('{dport: dport, ttl: cfg_cur.ttl});
-    expect_write(A_UDP_DPORT, 32'(dport), 0);
-    cfg_end();
-    cfg_begin('{dport: dport, ttl: ttl});
-    expect_write(A_OUTER_TTL, 32'(ttl), 0);
-    cfg_end();
+    write_config(A_UDP_DPORT, 32'(dport), '{dport: dport, ttl: cfg_cur.ttl});
+    write_config(A_OUTER_TTL, 32'(ttl), '{dport: dport, ttl: ttl});
   endtask
 
   task automatic write_enable(logic [8:0] value);
@@ -1653,6 +1761,34 @@ module lisp_engine_tb;
 
     drain_punts(30);
     check_counters(1);
+    instance_sweep();
+    check_counters(1);
+  endtask
+
+  // all sixteen instance rows valid, with one set of IIDs and then with their
+  // complements. Every pipe looks up each IID and each one-bit change of it,
+  // and every change must be unknown.
+  task automatic instance_sweep();
+    for (int half = 0; half < 2; half++) begin
+      for (int i = 0; i < IID_WORDS; i++)
+        push_word(iid_load[half * IID_WORDS + i], 0);
+      wait_words();
+      cycles(100);
+      for (int k = 0; k < NPIPE; k++) begin
+        tx_seq[k] = 50 * k;
+        start_traffic(k, POOL_IID + half, POOL_IID + half, 1, 1, pool_size(POOL_IID + half));
+      end
+      for (int k = 0; k < NPIPE; k++)
+        wait_sent(k);
+      drain_headers();
+      drain_punts(40);
+    end
+
+    // the base rows again
+    for (int i = 0; i < IID_WORDS; i++)
+      push_word(iid_load[2 * IID_WORDS + i], 0);
+    wait_words();
+    cycles(100);
   endtask
 
   task automatic run_core_reset();
@@ -1860,7 +1996,96 @@ module lisp_engine_tb;
     $display("configuration writes cut by a core reset: %0d completed, %0d refused", completed, refused);
     if (completed == 0 || refused == 0)
       fail($sformatf("configuration writes: %0d completed and %0d refused; the reset did not cover every phase", completed, refused));
+
+    // the same at the shortest core reset, with descriptors waiting on every
+    // pipe. A refused write must not reach the first lookups after the reset,
+    // and a completed one is in use from the edge at which it completes.
+    completed = 0;
+    refused = 0;
+    for (int k = 0; k < NPIPE; k++)
+      start_traffic(k, POOL_ENCAP, POOL_ENCAP, 0, 1, -1);
+    for (int d = 0; d < 60; d++) begin
+      logic [7:0] ttl_before;
+      ttl_before = cfg_cur.ttl;
+      image_ttl = ttl_before ^ 8'(8'h5B + 2 * d);
+      cfg_begin('{dport: cfg_cur.dport, ttl: image_ttl});
+      image_old = 0;
+      image_new = 0;
+      fork
+        begin
+          cfg_end_on_write = 1;
+          apb_access(1, A_OUTER_TTL, 32'(image_ttl), rdata, slverr);
+          cfg_end_on_write = 0;
+        end
+        begin
+          @(negedge apb_clk);
+          #(0.9 * d + 0.23);
+          image_from = cycle;
+          image_watch = 1;
+          core_reset_pulse(20.1);
+        end
+      join
+      wait_core_up(8'hFF);
+      cycles(80);
+      image_watch = 0;
+      if (slverr) begin
+        refused++;
+        if (image_new != 0)
+          fail($sformatf("write of TTL %h refused at a core reset, but %0d records after the reset carry it", image_ttl,
+                         image_new));
+        cfg_cur.ttl = ttl_before;
+        cfg_old = cfg_cur;
+      end else
+        completed++;
+      cfg_end();
+      if (image_old + image_new == 0)
+        fail("no record after the core reset");
+      expect_read(A_OUTER_TTL, 32'(cfg_cur.ttl), 0);
+    end
+    $display("configuration writes cut by the shortest core reset: %0d completed, %0d refused", completed, refused);
+    if (completed == 0 || refused == 0)
+      fail($sformatf("configuration writes: %0d completed and %0d refused at the shortest reset", completed, refused));
+
+    write_back_to_back(8);
+    stop_traffic();
+    drain_headers();
     check_counters(0);
+  endtask
+
+  // writes whose setup phase follows the previous access phase at once
+  task automatic write_back_to_back(int count);
+    int n;
+    @(negedge apb_clk);
+    for (int i = 0; i < count; i++) begin
+      cfg_t next;
+      next = cfg_cur;
+      if (i % 2 == 0)
+        next.ttl = cfg_cur.ttl ^ 8'(8'h27 + i);
+      else
+        next.dport = cfg_cur.dport ^ 16'(16'h1357 * (i + 1));
+      cfg_begin(next);
+      apb_sel = 1'b1;
+      apb_enable = 1'b0;
+      apb_write = 1'b1;
+      apb_addr = (i % 2 == 0) ? A_OUTER_TTL : A_UDP_DPORT;
+      apb_wdata = (i % 2 == 0) ? 32'(next.ttl) : 32'(next.dport);
+      @(negedge apb_clk);
+      apb_enable = 1'b1;
+      n = 0;
+      do begin
+        @(posedge apb_clk);
+        n++;
+      end while (apb_ready !== 1'b1 && n < 2000);
+      if (apb_ready !== 1'b1 || apb_slverr !== 1'b0)
+        fail($sformatf("back-to-back write %0d: ready %b slverr %b", i, apb_ready, apb_slverr));
+      cfg_end();
+      @(negedge apb_clk);
+    end
+    apb_sel = 1'b0;
+    apb_enable = 1'b0;
+    apb_write = 1'b0;
+    expect_read(A_OUTER_TTL, 32'(cfg_cur.ttl), 0);
+    expect_read(A_UDP_DPORT, 32'(cfg_cur.dport), 0);
   endtask
 
   task automatic run_power_up();
@@ -1973,9 +2198,67 @@ module lisp_engine_tb;
     check_counters(0);
   endtask
 
+  // update bursts with traffic on every pipe, first with every header port
+  // ready, then with one port held at a time until that pipe's credits run
+  // out. The words rewrite loaded RLOC rows with their own values.
+  task automatic credit_bursts();
+    int rows [$];
+    int start_words;
+    for (int i = 0; i < n_load; i++)
+      if (load_mem[i][159:156] == 4'd3)
+        rows.push_back(i);
+    if (rows.size() < 12)
+      fail("too few RLOC words for the credit bursts");
+
+    credit_start();
+    cycles(40);
+    for (int k = 0; k < NPIPE; k++)
+      start_traffic(k, POOL_ENCAP, POOL_ENCAP, 0, 1, -1);
+    cycles(60);
+    for (int i = 0; i < 24; i++)
+      push_word(load_mem[rows[i % rows.size()]], 0);
+    wait_words();
+    cycles(100);
+
+    for (int k = 0; k < NPIPE; k++) begin
+      int n;
+      int quiet;
+      hdr_mode[k] = 3;
+      n = 0;
+      quiet = 0;
+      while (quiet < 40 && n < 2000) begin
+        @(posedge clk);
+        quiet = (desc_ready[k] === 1'b0) ? quiet + 1 : 0;
+        n++;
+      end
+      if (quiet < 40)
+        fail($sformatf("pipe %0d did not stall with its header port held", k));
+      start_words = credit_words;
+      for (int i = 0; i < 10; i++)
+        push_word(load_mem[rows[(3 * k + i) % rows.size()]], 0);
+      cycles(150);
+      if (credit_words - start_words != UPD_FIFO_DEPTH)
+        fail($sformatf("%0d update words taken while pipe %0d was stalled, its %0d credits expected", credit_words - start_words,
+                       k, UPD_FIFO_DEPTH));
+      hdr_mode[k] = 0;
+      wait_words();
+      cycles(100);
+    end
+
+    stop_traffic();
+    drain_headers();
+    cycles(40);
+    for (int k = 0; k < NPIPE; k++)
+      if (credit_left[k] != credit_words)
+        fail($sformatf("pipe %0d: write slots for %0d of %0d words", k, credit_left[k], credit_words));
+    $display("credit check: %0d words over %0d edges", credit_words, credit_edges);
+    credit_on = 0;
+  endtask
+
   task automatic run_stall();
     power_on();
     load_tables();
+    credit_bursts();
     for (int k = 0; k < NPIPE; k++) begin
       hdr_mode[k] = 2;
       hdr_count[k] = 10 + 17 * k;
@@ -2274,6 +2557,34 @@ module lisp_engine_tb;
     check_counters(1);
   endtask
 
+  // instance-table cases, placed after the others as pools POOL_IID and POOL_IID + 1
+  task automatic load_instance_cases(int pool_entries, int pools);
+    int first;
+    int second;
+    int count;
+    $readmemh("tests/cases/engine/iid_sizes.hex", iid_sizes);
+    first = int'(iid_sizes[1]);
+    second = int'(iid_sizes[2]);
+    count = int'(iid_sizes[3]);
+    if (iid_sizes[0] !== 32'(IID_WORDS) || first == 0 || second == 0 || count != first + second || pools != POOL_IID ||
+        n_templates + count > MAX_TEMPLATES || n_variants + count > MAX_VARIANTS || pool_entries + count > MAX_POOL) begin
+      $display("BENCH FAIL instance-table case files missing or too large");
+      $finish;
+    end
+    $readmemh("tests/cases/engine/iid_load.hex", iid_load);
+    $readmemh("tests/cases/engine/iid_templates.hex", template_mem, n_templates, n_templates + count - 1);
+    $readmemh("tests/cases/engine/iid_index.hex", iid_index, 0, count - 1);
+    $readmemh("tests/cases/engine/iid_variants.hex", variant_mem, n_variants, n_variants + count - 1);
+    for (int i = 0; i < count; i++) begin
+      template_index[n_templates + i] = {16'(n_variants + int'(iid_index[i][23:8])), iid_index[i][7:0]};
+      pool_mem[pool_entries + i] = 16'(n_templates + i);
+    end
+    pool_index[POOL_IID] = {16'(pool_entries), 16'(first)};
+    pool_index[POOL_IID + 1] = {16'(pool_entries + first), 16'(second)};
+    n_templates += count;
+    n_variants += count;
+  endtask
+
   // bench self-check: the header built here from a template equals the model's
   task automatic check_cases();
     cfg_t defaults;
@@ -2312,6 +2623,7 @@ module lisp_engine_tb;
       $display("BENCH FAIL case files missing");
       $finish;
     end
+    load_instance_cases(int'(sizes[5]), int'(sizes[6]));
     check_cases();
     $readmemh("tests/cases/engine/timing_trace.hex", timing_trace);
     check_timing_trace();

@@ -81,7 +81,7 @@ so all timing figures below are estimates.
 | scan | chains of at most 500 flops, flushed | partition 16 chains of 350 to 351; top 24 chains (4 on `apb_clk`) of 172 to 476; both flushed, a broken chain rejected at each level | scripts/scan_flush.sh |
 | partition utilization | 54% | 52.3% at global placement on the frozen outline (281.2 x 130 um), inside the check's 3% tolerance; 54% of the core after the ECO (flow's report) | runs/lisp_pipe_outline.rst |
 | channels | plain, at most 12 um | 9.97 to 10.02 um; north region 45 um, south 12 um | scripts/check_floorplan.py |
-| mutants | 85% of 30, 70% of 20 control | partition 28 of 30 and 18 of 20; top 29 of 30 and 20 of 20; top `--seed 2` 23 of 30 | runs/benches_mutants.rst |
+| mutants | 85% of 30, 70% of 20 control | partition 28 of 30 and 18 of 20; top 29 of 30 and 20 of 20; top `--seed 2` 26 of 30 and 18 of 20 | runs/benches_mutants.rst |
 | coverage | 90% of lines and branches | partition 100% and 100% (routed pass); top 100% and 100% (commit `318d736`) | `signoff` coverage |
 | four-state reset | no control output unknown | none unknown, final netlists of both levels | scripts/run_four_state.sh |
 | static IR drop, top | 2.0% | 13.57% on VDD (middle of channel_1, whose rails reach M8 only at the die edges) and 8.19% on VSS, fed at the bump sites on the M9 straps 50 um apart on each rail: **open**; grid estimates near 2% with M8 every 8 to 10 um and grouped M9 straps | runs/lisp_engine_routed_views.rst, runs/lisp_engine_first_pass.rst |
@@ -136,14 +136,17 @@ checked at every edge against a cycle model in both testbenches, and the
 partition's stall-timing survivor is now caught (28 of 30 and 18 of 20). Four
 survivors in the partition and one in the top change only an SRAM read whose
 data no output uses, or a flag while its valid bit is low. The second mutant
-draw of the top (`--seed 2`) catches 23 of 30, below its bar of 26; three of
-its survivors (an instance-ID compare bit of one pipe, a credit-count bit,
-and the armed flag of the configuration crossing) have no better test yet,
-and the rest are listed with their reasons in runs/benches_mutants.rst. The
-stall rule of the cycle model is a reading of the specification's stall
+draw of the top (`--seed 2`) catches 26 of 30 with the instance-ID sweep,
+the update-credit check and the configuration writes cut by a core reset; its
+other survivors are listed with their reasons in runs/benches_mutants.rst.
+The stall rule of the cycle model is a reading of the specification's stall
 sentence, which does not say at the ports whether a transfer at the edge
-counts. `upd_ready` and `punt_valid` are not compared cycle by cycle at the
-top. The flow's single-corner stages (views, final report) read the
+counts. The credit check's bound of eight edges for the credit return is the
+testbench's own, since the specification gives no cycle count, and a
+configuration write refused at a core reset is checked only on lookups
+accepted after that reset. `punt_valid` is not compared cycle by cycle at
+the top, and `upd_ready` only against the credit rule. No test compares the
+generated instance-table cases with their generator's output. The flow's single-corner stages (views, final report) read the
 partition's SS view at every corner of the top, so the top's TT and FF
 reports from those stages carry the partition's SS delays; the top's sign-off
 reads the view of each corner.
