@@ -76,7 +76,7 @@ SCAN_WALK = stripes
 
 # clock tree and repair
 CTS_TCL = flow/top_cts.tcl
-LEVEL_CTS_VARS = PLACE_HOOKS DPL_ARGS GRT_ARGS PIPE_CLOCK_LEAD PIPE_PAD_BUFFER PIPE_PAD_FINE REPAIR_PADDING BAND_OFFSETS \
+LEVEL_CTS_VARS = PLACE_HOOKS DPL_ARGS GRT_ARGS PIPE_CLOCK_LEAD PIPE_PAD_BUFFER PIPE_PAD_FINE REPAIR_PADDING BAND_OFFSETS LEG_REPEATER_VT \
   SCAN_DELAY_CELL SCAN_DELAY_MARGIN SCAN_PORT_BUFFER
 # the channel 2 band (first pass-through stage) is clocked late and the channel 6 band (second stage) early, which
 # the middle leg's four hops can spare and the port legs need; with each band's own spread under 15 ps the port
@@ -88,7 +88,9 @@ BAND_OFFSETS = channel_2 15 channel_6 -15
 # the top's chains are ordered by clock leaf there too, since 4,780 of its 8,736 hold buffers stood on scan hops
 # between leaves
 $(DIR)/4_cts.hash $(DIR)/4_cts.odb: private PLACE_HOOKS += flow/top_clock_estimate.tcl flow/top_scan_order.tcl \
-  flow/top_scan_delay.tcl
+  flow/top_scan_delay.tcl flow/top_leg_repeaters.tcl
+# the port legs' repeaters: super-low threshold, 18 ps faster a hop than the repair's regular cells (review case R11)
+LEG_REPEATER_VT = SL
 SCAN_DELAY_CELL = BUFx2_ASAP7_75t_R
 SCAN_DELAY_MARGIN = 20
 # the port buffer of buffer_ports, for the top's own scan inputs that the stitch connected straight to a flop

@@ -134,3 +134,93 @@ parasitics (the timer dropped the net's parasitics, and a re-estimate crashed).
 
 Not run: the detailed route, the top's ECO stage, sign-off, flat timing, the
 gate-level simulation and the flush of the final top netlist.
+
+Port-leg repeaters
+------------------
+
+Review case R11 asks for two repeater choices compared on one hop before the
+port legs get faster repeaters. The comparison was made in a scratch timing
+session on the tree stage's database (placement parasitics with the M7
+resistance and capacitance, SS), replacing the second of the four repeaters
+between ``pt_north[20]_reg`` and ``pt_out[20]_reg`` (``wire8752``, a 132 µm
+hop to ``wire8751``) and reading the arrival at the next repeater's input:
+
+.. list-table::
+   :header-rows: 1
+
+   * - repeater
+     - hop delay
+   * - ``BUFx16f``, regular threshold (the repair's choice)
+     - 68.6 ps
+   * - ``BUFx24``, regular threshold
+     - 76.6 ps
+   * - ``BUFx12f``, regular threshold
+     - 64.9 ps
+   * - ``BUFx16f``, low threshold
+     - 56.7 ps
+   * - ``BUFx24``, low threshold
+     - 63.1 ps
+   * - ``BUFx16f``, super-low threshold
+     - 50.2 ps
+   * - ``BUFx24``, super-low threshold
+     - 55.6 ps
+
+The next hop read 71.1 to 72.8 ps in every case, so the input load of the
+larger cells costs the driving hop little. A larger cell is slower at this
+hop length, and the threshold is what buys time: about 18 ps a hop with the
+super-low cell, 36 ps on a two-hop port leg, which covers the 10 to 30 ps that
+the legs missed. The port legs' buffers (``pt_in`` to the first stage,
+second stage to ``pt_out``) now take the super-low threshold at the tree
+stage, ahead of the general repair (``flow/top_leg_repeaters.tcl``,
+``LEG_REPEATER_VT``): 3,072 buffers, port buffers included, of some 77,000
+cells, against a super-low share of 14% and a limit of 32%.
+
+The top was taken again to global route on the partition's second
+closure-run views (``make lisp_engine-global_route``), first with the
+repair's regular cells and then with the super-low legs. Worst setup at SS
+with ``scan_en`` low on the global-route estimate, by path class, after the
+second route::
+
+    global_route: after the route, setup with scan_en low
+    worst slack max -15.61
+    tns max -716.30
+    global_route: after the route, hold with scan_en free
+    worst slack min -21.85
+
+.. list-table::
+   :header-rows: 1
+
+   * - path class
+     - endpoints
+     - regular legs
+     - super-low legs
+   * - all, worst
+     -
+     - -22.96 ps
+     - -15.61 ps
+   * - ``scan_in`` to a partition pin (func setup, behind the delay cells)
+     - 58
+     -
+     - -15.6 ps
+   * - ``desc_data`` to a partition pin
+     - 60
+     -
+     - -11.5 ps
+   * - ``scan_in`` to a punt FIFO entry's scan input
+     - 3
+     -
+     - -10.8 ps
+   * - ``hdr_ready`` to a partition pin
+     - 3
+     -
+     - -10.2 ps
+   * - ``punt_ready`` and ``upd_valid`` to top registers
+     - 8
+     -
+     - -3.1 ps
+
+No pass-through path misses setup at this estimate. The classes left are
+input ports that reach a partition pin through a port buffer and the top's
+wire, with the partition's own input path behind it; the per-class split of
+the first route was not taken. Hold reads -25.29 ps with the regular legs and
+-21.85 ps with the super-low ones, which the top's ECO stage is to repair.
