@@ -163,9 +163,11 @@ first pass's run records.
        budgets in the Specification (Top routing, Pass-through legs). The
        channel 2 band is clocked 15 ps late and the channel 6 band 15 ps
        early, which the middle leg's four hops can spare, and the port legs
-       get faster repeaters.
-     - Top global route: each leg met at SS with margin before the detailed
-       route. Top sign-off run: setup and port-register skew.
+       get super-low-threshold repeaters, about 18 ps faster a 132 µm hop than
+       the repair's regular cells of the same size.
+     - Top global route: no pass-through path misses setup at SS on the
+       estimate (runs/lisp_engine_third_pass.rst, "Port-leg repeaters"). Top
+       sign-off run (not yet run): setup and port-register skew.
    * - R12
      - An M8 strap of 1.6 µm crosses a partition's 0.12 µm M5 strap. The stack
        between them takes the crossing's whole height, so its M6 landing is
