@@ -811,6 +811,19 @@ at SS. The lead is set at FF because the SRAM views are typical only, so their
 shrink to about 28 ps there. It covers hold on the 2,398 SRAM data, address and
 control inputs of a partition without a buffer on each.
 
+Each SRAM has a gate of its own beside its clock pin, fed by a buffer at the
+tap that gives the lead. A feed longer than 100 µm has a repeater of the same
+cell every 100 µm, because the map-cache SRAM's 178 µm feed from the clock port
+reached its gate with 0.53 ns of slew. After each hold repair before routing,
+an SRAM input that a hold buffer drives through buffers alone is moved ahead of
+that hold buffer.
+
+Wide leaf nets are split into groups of at most 30 µm, each behind a buffer of
+its own. A group that holds port registers is hung on the net of its branch
+that brings it nearest the port registers' mean latency, and the groups are
+judged again after each change, because groups hung on a stage gate's output
+slow that gate. A stage gate that drives such a group is an ICGx4.
+
 Top. A spine runs from ``clk`` down the centre on M7, with a tap buffer in each
 channel and in each top region. A tap drives the clock pin of the partition
 south of it and the registers of its own channel. The top is balanced against

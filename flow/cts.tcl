@@ -194,6 +194,126 @@ set lead $::env(SRAM_CLOCK_LEAD)
 # each clone drives an SRAM clock pin of 25 fF, which an ICGx2 does with 160 ps of slew at SS
 set sram_gate_master [[ord::get_db] findMaster $::env(SRAM_GATE_CELL)]
 set feed_master [[ord::get_db] findMaster $::env(SRAM_FEED_BUFFER)]
+
+# a feed longer than SRAM_FEED_SPAN um gets repeaters of the feed's own cell, evenly along an L-shaped path from the
+# feed to the clone, each off the SRAMs' outlines. the map-cache SRAM's feed runs 178 um from the clock port to its
+# gate, and read 0.53 ns of slew at the gate's clock pin at SS in sign-off (runs/lisp_pipe_closure.rst, "Second run").
+set ::feed_span [ord::microns_to_dbu $::env(SRAM_FEED_SPAN)]
+set ::feed_repeaters {}
+set ::feed_clones {}
+proc point_free {x y} {
+  set halo [ord::microns_to_dbu 1.5]
+  foreach box $::macro_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 - $halo && $x < $x1 + $halo && $y > $y0 - $halo && $y < $y1 + $halo} {
+      return 0
+    }
+  }
+  return 1
+}
+# the feed at the clock port stands outside the core, so the path's points are taken into it, a cell's size from its
+# edges
+proc into_core {point} {
+  lassign $point x y
+  set core [[ord::get_db_block] getCoreArea]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [ord::microns_to_dbu 2])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [ord::microns_to_dbu 0.54])}]
+  return [list $x $y]
+}
+# the point at distance d along the L from (x0, y0) to (x1, y1), horizontal leg first or vertical leg first
+proc path_point {x0 y0 x1 y1 d horizontal} {
+  set dx [expr {$x1 - $x0}]
+  set dy [expr {$y1 - $y0}]
+  if {$horizontal} {
+    if {$d <= abs($dx)} {
+      return [list [expr {$x0 + ($dx < 0 ? -$d : $d)}] $y0]
+    }
+    set rest [expr {$d - abs($dx)}]
+    return [list $x1 [expr {$y0 + ($dy < 0 ? -$rest : $rest)}]]
+  }
+  if {$d <= abs($dy)} {
+    return [list $x0 [expr {$y0 + ($dy < 0 ? -$d : $d)}]]
+  }
+  set rest [expr {$d - abs($dy)}]
+  return [list [expr {$x0 + ($dx < 0 ? -$rest : $rest)}] $y1]
+}
+# the free point on the path nearest distance d, searched in 0.5 um steps; "" where none is free
+proc free_point {x0 y0 x1 y1 d horizontal} {
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set step [ord::microns_to_dbu 0.5]
+  for {set offset 0} {$offset <= $length} {incr offset $step} {
+    foreach candidate [list [expr {$d + $offset}] [expr {$d - $offset}]] {
+      if {$candidate < 0 || $candidate > $length} {
+        continue
+      }
+      set point [into_core [path_point $x0 $y0 $x1 $y1 $candidate $horizontal]]
+      if {[point_free {*}$point]} {
+        return $point
+      }
+    }
+  }
+  return ""
+}
+proc chain_feed {feed} {
+  set block [ord::get_db_block]
+  set name [$feed getName]
+  set clone [dict get $::feed_clones $name]
+  set fed [[$feed findITerm Y] getNet]
+  if {[dict exists $::feed_repeaters $name]} {
+    foreach repeater [dict get $::feed_repeaters $name] {
+      set net [[$repeater findITerm Y] getNet]
+      odb::dbInst_destroy $repeater
+      odb::dbNet_destroy $net
+    }
+  }
+  dict set ::feed_repeaters $name {}
+  [$clone findITerm CLK] connect $fed
+  lassign [$feed getLocation] x0 y0
+  lassign [$clone getLocation] x1 y1
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set count [expr {int(ceil(double($length) / $::feed_span)) - 1}]
+  if {$count < 1} {
+    return
+  }
+  # the leg order with more evenly spaced points off the SRAMs
+  set best_points {}
+  set best_free -1
+  foreach horizontal {1 0} {
+    set points {}
+    set free 0
+    for {set k 1} {$k <= $count} {incr k} {
+      set d [expr {$k * $length / ($count + 1)}]
+      set point [into_core [path_point $x0 $y0 $x1 $y1 $d $horizontal]]
+      if {[point_free {*}$point]} {
+        incr free
+      } else {
+        set point [free_point $x0 $y0 $x1 $y1 $d $horizontal]
+      }
+      lappend points $point
+    }
+    if {$free > $best_free && [lsearch -exact $points ""] < 0} {
+      set best_points $points
+      set best_free $free
+    }
+  }
+  if {![llength $best_points]} {
+    error "cts: no free site for the repeaters of $name"
+  }
+  set net $fed
+  set k 0
+  foreach point $best_points {
+    set repeater [odb::dbInst_create $block [$feed getMaster] ${name}_repeater_$k]
+    set next [odb::dbNet_create $block ${name}_repeater_${k}_net]
+    [$repeater findITerm A] connect $net
+    [$repeater findITerm Y] connect $next
+    $repeater setLocation {*}$point
+    $repeater setPlacementStatus PLACED
+    dict lappend ::feed_repeaters $name $repeater
+    set net $next
+    incr k
+  }
+  [$clone findITerm CLK] connect $net
+}
 set index 0
 foreach entry $sram_clocks {
   lassign $entry pin net
@@ -229,6 +349,7 @@ foreach entry $sram_clocks {
   [$feed findITerm Y] connect $fed
   [$clone findITerm CLK] connect $fed
   $feed setPlacementStatus PLACED
+  dict set ::feed_clones [$feed getName] $clone
 
   # start at the gate's own clock net and move up the tree until the lead is reached or the root; where no tap
   # reaches it, the tap with the largest lead is kept. at the root the feed stands by the clock port.
@@ -242,6 +363,7 @@ foreach entry $sram_clocks {
     } else {
       $feed setLocation {*}$fallback
     }
+    chain_feed $feed
   }
   set tap [[$gate findITerm CLK] getNet]
   set best ""
@@ -273,8 +395,9 @@ foreach entry $sram_clocks {
     estimate_parasitics -placement
     set arrival [pin_arrival [$sram getName]/clk max]
   }
-  puts [format "cts: %s clocked by %s from %s, earliest launch %.1f ps, SRAM clock %.1f ps" [$sram getName] \
-    [$clone getName] [$tap getName] $earliest $arrival]
+  puts [format "cts: %s clocked by %s from %s, earliest launch %.1f ps, SRAM clock %.1f ps, %d feed repeaters" \
+    [$sram getName] [$clone getName] [$tap getName] $earliest $arrival \
+    [llength [dict get $::feed_repeaters [$feed getName]]]]
   incr index
 }
 
@@ -609,6 +732,14 @@ proc upstream_nets {net} {
   return $nets
 }
 
+# the mean latency of the port registers at the loaded corner
+proc port_mean {} {
+  set sum 0
+  foreach name [dict keys $::port_registers] {
+    set sum [expr {$sum + [pin_arrival $name/CLK max]}]
+  }
+  return [expr {$sum / [dict size $::port_registers]}]
+}
 # port registers: the sequential cells reached through logic from the data inputs, or reaching the data outputs
 proc sequential {inst} {
   return [regexp {^(DFF|SDF|DHL|DLL|ICG|fakeram)} [[$inst getMaster] getName]]
@@ -661,14 +792,15 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   }
 }
 set port_registers [dict merge [port_walk $data_inputs 1] [port_walk $data_outputs 0]]
+set ::port_registers $port_registers
 estimate_parasitics -placement
-set sum 0
-foreach name [dict keys $port_registers] {
-  set sum [expr {$sum + [pin_arrival $name/CLK max]}]
-}
-set port_mean [expr {$sum / [dict size $port_registers]}]
+set port_mean [port_mean]
 puts [format "cts: %d port registers, mean latency %.1f ps" [dict size $port_registers] $port_mean]
-set rehung 0
+# the groups are judged in rounds, each against the mean of that round, since hanging groups on a gate's output loads
+# the gate: in the second closure run six groups hung on the map-cache gate (ICGx2) raised its output slew to 164 ps,
+# and punt_data[35]_reg, in a group that the first look had left on its leaf, came 81.7 ps after the mean in sign-off
+# (runs/lisp_pipe_closure.rst, "Second run"). a gate that drives a rehung group takes PORT_GATE_CELL.
+set port_groups {}
 foreach entry $split_groups {
   lassign $entry buffer group
   set ports {}
@@ -677,38 +809,81 @@ foreach entry $split_groups {
       lappend ports $iterm
     }
   }
-  if {![llength $ports]} {
-    continue
-  }
-  set arrival [group_arrival $ports]
-  if {$arrival <= $port_mean + $::env(SPLIT_PORT_LATE)} {
-    continue
-  }
-  set leaf [[$buffer findITerm A] getNet]
-  lassign [centre_of [$buffer findITerm Y]] bx by
-  set best $leaf
-  set best_error [expr {abs($arrival - $port_mean)}]
-  foreach net [upstream_nets $leaf] {
-    if {[detour {*}[centre_of [$net getFirstOutput]] $bx $by]} {
-      continue
-    }
-    [$buffer findITerm A] connect $net
-    estimate_parasitics -placement
-    set error [expr {abs([group_arrival $ports] - $port_mean)}]
-    if {$error < $best_error} {
-      set best $net
-      set best_error $error
-    }
-  }
-  [$buffer findITerm A] connect $best
-  estimate_parasitics -placement
-  puts [format "cts: %s with %d port registers at %.1f ps, now %.1f ps on %s" [$buffer getName] [llength $ports] \
-    $arrival [group_arrival $ports] [$best getName]]
-  if {$best ne $leaf} {
-    incr rehung
+  if {[llength $ports]} {
+    lappend port_groups [list $buffer $ports [[$buffer findITerm A] getNet]]
   }
 }
-puts "cts: $rehung split buffers of port registers hung higher"
+set port_gate_master [[ord::get_db] findMaster $::env(PORT_GATE_CELL)]
+set rehung {}
+set upsized 0
+for {set round 1} {$round <= $::env(PORT_ROUNDS)} {incr round} {
+  set port_mean [port_mean]
+  set moved 0
+  foreach entry $port_groups {
+    lassign $entry buffer ports leaf
+    set current [[$buffer findITerm A] getNet]
+    set arrival [group_arrival $ports]
+    if {abs($arrival - $port_mean) <= $::env(SPLIT_PORT_LATE)} {
+      continue
+    }
+    lassign [centre_of [$buffer findITerm Y]] bx by
+    set best $current
+    set best_error [expr {abs($arrival - $port_mean)}]
+    foreach net [concat [list $leaf] [upstream_nets $leaf]] {
+      if {$net eq $current || ($net ne $leaf && [detour {*}[centre_of [$net getFirstOutput]] $bx $by])} {
+        continue
+      }
+      [$buffer findITerm A] connect $net
+      estimate_parasitics -placement
+      set error [expr {abs([group_arrival $ports] - $port_mean)}]
+      if {$error < $best_error} {
+        set best $net
+        set best_error $error
+      }
+    }
+    [$buffer findITerm A] connect $best
+    estimate_parasitics -placement
+    puts [format "cts: round %d, %s with %d port registers at %.1f ps against a mean of %.1f, now %.1f ps on %s" \
+      $round [$buffer getName] [llength $ports] $arrival $port_mean [group_arrival $ports] [$best getName]]
+    if {$best ne $current} {
+      incr moved
+    }
+    if {$best ne $leaf} {
+      dict set rehung [$buffer getName] 1
+    }
+  }
+  # gates that drive a rehung group
+  foreach entry $port_groups {
+    lassign $entry buffer ports leaf
+    set driver [[[$buffer findITerm A] getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set gate [$driver getInst]
+    if {[string match ICG* [[$gate getMaster] getName]] && [$gate getMaster] ne $port_gate_master} {
+      puts "cts: [$gate getName] [[$gate getMaster] getName] -> $::env(PORT_GATE_CELL), it drives [$buffer getName]"
+      $gate swapMaster $port_gate_master
+      incr upsized
+      incr moved
+    }
+  }
+  estimate_parasitics -placement
+  puts [format "cts: round %d, %d changes" $round $moved]
+  if {!$moved} {
+    break
+  }
+}
+set port_mean [port_mean]
+set worst 0
+foreach entry $port_groups {
+  lassign $entry buffer ports leaf
+  foreach iterm $ports {
+    set arrival [pin_arrival [[$iterm getInst] getName]/CLK max]
+    set worst [expr {max($worst, abs($arrival - $port_mean))}]
+  }
+}
+puts [format "cts: %d split buffers of port registers hung higher, %d gates sized up; port mean %.1f ps, split port registers at most %.1f ps from it" \
+  [dict size $rehung] $upsized $port_mean $worst]
 global_connect
 
 # legalise the tree

@@ -31,6 +31,39 @@ proc legalise {} {
 # routing resources
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(ROUTING_ADJUSTMENT)
+
+# SRAM pin columns
+# an SRAM's pins stand on every M4 track of its pin edge, and each leaves on its own track. the global router still
+# counts the gcell column across that edge as free where most of it lies outside the SRAM, and the detailed router
+# then reached some pins there through a via whose enclosure lies inside the SRAM (shorts beside g_level[4], g_level[5]
+# and the map-cache SRAM, runs/lisp_pipe_closure.rst). the column's M3 and M4 take a lower capacity.
+if {[info exists ::env(PIN_EDGE_ADJUSTMENT)] && $::env(PIN_EDGE_ADJUSTMENT) ne ""} {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set pin_x ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
+        set pin [$iterm getBBox]
+        set pin_x [expr {abs([$pin xMin] - [$box xMin]) < abs([$box xMax] - [$pin xMax]) ? [$box xMin] : [$box xMax]}]
+        break
+      }
+    }
+    if {$pin_x eq ""} {
+      continue
+    }
+    set x [ord::dbu_to_microns $pin_x]
+    set region [list [expr {$x - 0.05}] [ord::dbu_to_microns [$box yMin]] [expr {$x + 0.05}] \
+      [ord::dbu_to_microns [$box yMax]]]
+    foreach layer {M3 M4} {
+      set_global_routing_region_adjustment $region -layer $layer -adjustment $::env(PIN_EDGE_ADJUSTMENT)
+    }
+    puts "global_route: pin column of [$inst getName] at x = $x um, M3 and M4 adjusted by $::env(PIN_EDGE_ADJUSTMENT)"
+  }
+}
 pin_access
 # a level's own router options, such as the top's resistance-aware layer assignment
 set grt_args [expr {[info exists ::env(GRT_ARGS)] ? $::env(GRT_ARGS) : ""}]

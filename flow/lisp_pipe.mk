@@ -60,6 +60,10 @@ CTS_GATE_CELL = ICGx2_ASAP7_75t_L
 SRAM_CLOCK_LEAD = 110
 # the buffer that carries an SRAM's clock from its tap on the tree to the SRAM's own gate
 SRAM_FEED_BUFFER = BUFx8_ASAP7_75t_L
+# a feed longer than this (um) gets repeaters of the same cell: the map-cache SRAM's 178 um feed from the clock port
+# read 0.53 ns of slew at its gate's clock pin at SS, while the feeds of 98 to 138 um stayed under the limit
+# (runs/lisp_pipe_closure.rst, "Second run")
+SRAM_FEED_SPAN = 100
 # the SRAM's own gate; against an ICGx2 it takes 24 ps off the RLOC SRAM's clock at SS and 8 ps at FF
 SRAM_GATE_CELL = ICGx4_ASAP7_75t_L
 # leaf nets with a register clock pin over SPLIT_SLEW ps at SS are split into groups of at most SPLIT_SPAN um
@@ -71,9 +75,19 @@ SPLIT_SLEW = 50
 # a split group of port registers that arrives over SPLIT_PORT_LATE ps after the port registers' mean at SS is hung
 # higher on its own branch (punt_data[17]_reg was 55 ps late in the routed pass, runs/lisp_pipe_outline.rst)
 SPLIT_PORT_LATE = 20
+# the groups are judged again in up to PORT_ROUNDS rounds, and a clock gate that drives a rehung group takes
+# PORT_GATE_CELL: six groups on the map-cache gate (ICGx2) slowed it, and punt_data[35]_reg, in a group that the one
+# look had left on its leaf, came 81.7 ps after the port registers' mean in sign-off (runs/lisp_pipe_closure.rst)
+PORT_ROUNDS = 3
+PORT_GATE_CELL = ICGx4_ASAP7_75t_L
 # the ungated registers' buffers are each tried on this many of the nearest taps of the tree
 REGISTER_TAPS = 6
-LEVEL_CTS_VARS = REGISTER_TAPS SRAM_GATE_CELL
+LEVEL_CTS_VARS = REGISTER_TAPS SRAM_GATE_CELL SRAM_FEED_SPAN PORT_ROUNDS PORT_GATE_CELL PLACE_HOOKS DPL_ARGS
+# the repairs of the tree's stage and of global route move SRAM inputs back ahead of the hold buffers that they put
+# on nets shared with registers, since the SRAMs' clock lead is to meet their hold (review case R10; 117 SRAM inputs
+# sat behind such buffers in the second closure run)
+$(DIR)/4_cts.hash $(DIR)/4_cts.odb $(DIR)/5_1_grt.hash $(DIR)/5_1_grt.odb: private PLACE_HOOKS += flow/sram_hold_keep.tcl
+DPL_ARGS =
 # no clock gate is cloned: clones for registers over 80 um apart raised the skew at SS from 64 to 106 ps and left
 # -67 ps of hold at FF after global route (runs/lisp_pipe_clock.rst)
 GATE_SPAN =
@@ -83,9 +97,14 @@ HOLD_BUFFER_PERCENT = 20
 
 # routing and finish
 ROUTING_ADJUSTMENT = 0.10
+# the gcell column across each SRAM's pin edge (flow/global_route.tcl)
+PIN_EDGE_ADJUSTMENT = 0.5
+$(DIR)/5_1_grt.hash $(DIR)/5_1_grt.odb: private GRT_VARS += PIN_EDGE_ADJUSTMENT
 # the estimate at global route read bus_word[23]_reg/D 9% under its routed slew, so the repair there keeps 15%
 REPAIR_SLEW_MARGIN = 15
-ROUTE_END_ITER = 16
+# the router's own bound of 64 iterations: at 16 the ECO's route still fell from 17 to 7 violations over its last
+# eight iterations, at 3 to 11 seconds each (runs/lisp_pipe_closure.rst, "Second run"); it stops at none
+ROUTE_END_ITER = 64
 # hold margin of the repair on the routed block, with room left for flat timing at the top
 ECO_HOLD_MARGIN = 8
 # clock drivers keep their size in the ECO: resizing every one over 50 ps at SS (47) moved the tree's mean latency and

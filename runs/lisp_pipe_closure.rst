@@ -150,3 +150,40 @@ upstream on nets that they share with registers. The check was seen to fail
 on its bad case too: one buffer put in front of an address pin of
 ``g_level[0]`` gives "has hold buffers on its net: hold_test_012497" and
 FAIL.
+
+Third run
+---------
+
+Changes, each from a reading of the second run's reports and databases:
+
+* Port-register skew. ``punt_data[35]_reg`` hangs on split group
+  ``clock_split_44`` below the map-cache gate. The tree stage's estimate of
+  its clock pin equals the routed one (441.9 against 442.1 ps, early, SS), so
+  the estimate was not the cause. The group arrived within 20 ps of the port
+  registers' mean when it was judged and stayed on its leaf; six other groups
+  were then hung on the gate's output (an ICGx2), which slowed the gate and
+  everything below it. The groups are now judged again in up to three rounds
+  (``PORT_ROUNDS``), each against that round's mean, and a gate that drives a
+  rehung group becomes an ICGx4 (``PORT_GATE_CELL``). The second round found
+  ``clock_split_44`` at 476.0 ps, as sign-off had read it (476.3 ps).
+* SRAM clock feeds longer than 100 µm get repeaters of the feed's cell
+  (``SRAM_FEED_SPAN``), placed evenly along the feed and off the SRAMs.
+* SRAM inputs behind hold buffers. The 117 of the second run came from the
+  global-route stage's repair, not the tree's, and each lies behind the
+  inverter that follows an update-word register's ``QN``. The repairs of the
+  tree stage and of global route now move an SRAM input ahead of a hold
+  buffer that drives it through buffers alone (``flow/sram_hold_keep.tcl``).
+  An input behind an inverter and a hold buffer is not moved.
+* Routing. Every violation of the second run lies in an SRAM pin column: a
+  via on the M3 track just inside the SRAM's edge, whose M4 enclosure reaches
+  into the SRAM. The global router counts the gcell column across the pin
+  edge as mostly free, although every M4 track there carries a pin's own
+  escape. That column's M3 and M4 now take an adjustment of 0.5
+  (``PIN_EDGE_ADJUSTMENT``), and the detailed router runs to its own bound of
+  64 iterations, since its count still fell at 16.
+
+A first start of this run's detailed route, without the pin-column
+adjustment, stood at 3 violations after 36 iterations, all in SRAM pin
+columns (a via at M3 x = 156.249 µm beside ``g_level[4]``, and at
+x = 240.201 µm beside the map-cache SRAM). It was stopped by mistake, with a
+top run, and the run went on from global route with the adjustment.
