@@ -187,3 +187,41 @@ adjustment, stood at 3 violations after 36 iterations, all in SRAM pin
 columns (a via at M3 x = 156.249 µm beside ``g_level[4]``, and at
 x = 240.201 µm beside the map-cache SRAM). It was stopped by mistake, with a
 top run, and the run went on from global route with the adjustment.
+
+The tree stage ended at +15.4 ps setup and +9.8 ps hold on placement
+parasitics, with 4 feeds repeated (the map-cache, locator, RLOC and level 0
+SRAMs, one repeater each). The port groups took three rounds and ended with
+14 groups hung higher, the map-cache gate an ICGx4, and every split port
+register within 29.9 ps of the mean (413.5 ps). Neither repair put an SRAM
+input behind a hold buffer. Global route ended at +14.1 ps setup and -4.8 ps
+hold after its repair, and the detailed route at one violation after 64
+iterations, in the pin column of ``g_level[5]``.
+
+Routed database before the ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The routed database was also taken through fill, extraction, views and GDS
+without the ECO (``FINAL_IN`` set to the route's database), to judge the tree
+on routed parasitics while the ECO ran. The whole sign-off run with drc::
+
+    FAIL  slack        hold/func/FF: -0.007629 ns (at least 0), iid_at[550]_reg/QN to u_hdr_build.iid_1[22]_reg/D; 12 of 13644 endpoints miss
+    OPEN  clocks       port_skew/func/SS/clk: 0.066729 ns (at most 0.04545), dip_at[151]_reg/CLK at 0.4645, mean 0.3978; 2 of 1298 port registers over
+    OPEN  electrical   slew/func/SS: 2 pins over; worst bus_word[21]_reg/D 0.3227 ns (at most 0.32), bus_staged[21]_reg/D 0.3227 ns
+    OPEN  routing      rules/Short/M4: 1: inst:g_level[5].u_level.u_sram.u_macro and net4747 at 156.249 108.444 um
+    PASS  lvs, drc (76 of 377 windows), ir, gatesim, equiv, mutants, coverage, bench, exceptions, sdc, constrained
+
+``make lisp_pipe-sram_hold`` on the same database::
+
+    u_map_cache.u_sram.u_macro           worst hold slack   107.7 ps at wd_in[124], 0 inputs with hold buffers
+    u_rloc_table.u_sram.u_macro          worst hold slack    84.6 ps at ce_in, 0 inputs with hold buffers
+    sram_hold: PASS: 2398 SRAM inputs meet hold with no hold buffer on their nets
+
+The hold misses (12 endpoints, -7.6 ps) are what the ECO repairs. The punt
+record registers are no longer over the skew limit; two registers are
+(``dip_at[151]_reg`` 66.7 ps after the mean at SS, ``hash_at[283]_reg`` at
+FF). The map-cache SRAM's clock-pin slew is closed, and its input hold went
+from 14.0 to 107.7 ps with the feed's repeater. Two pins stand 2.7 ps over
+the slew limit on the ``bus_word[21]`` and ``bus_staged[21]`` nets, which the
+ECO's slew repair is there for. The one routing violation is a via of
+``net4747``, a repeater net from x = 158 to x = 76 µm that has to pass the
+trie SRAMs, on the M3 track just inside ``g_level[5]``'s pin edge.
