@@ -225,3 +225,76 @@ the slew limit on the ``bus_word[21]`` and ``bus_staged[21]`` nets, which the
 ECO's slew repair is there for. The one routing violation is a via of
 ``net4747``, a repeater net from x = 158 to x = 76 µm that has to pass the
 trie SRAMs, on the M3 track just inside ``g_level[5]``'s pin edge.
+
+ECO and sign-off
+~~~~~~~~~~~~~~~~
+
+.. image:: lisp_pipe_third_run.png
+   :alt: lisp_pipe after the third closure run's ECO, filled
+
+The ECO read +15.1 ps setup and -7.6 ps hold before its edits, added 143
+hold buffers and 5 slew repairs, and routed every net again at eight threads
+in 95 minutes: the violations fell to 49 by the seventh iteration, where one
+worker took about four minutes an iteration, and hovered between 3 and 7
+from the fourteenth to the 64th. It ended at 3, all in ``g_level[5]``'s pin
+column, with -0.5 ps setup and +7.3 ps hold on its own extraction. The whole
+sign-off run with drc on the final database::
+
+    SIGNOFF FAIL lisp_pipe (not signed off): 23 passed; failed: drc, electrical; open: routing, lvs, clocks
+    FAIL  electrical   nothing fails under the pending row lisp_pipe:electrical: remove the row
+    FAIL  drc          nothing fails under the pending row lisp_pipe:drc: remove the row
+    OPEN  lvs          shorts: 1 shorts: VSS to net12198
+    OPEN  clocks       port_skew/func/SS/clk: 0.06696 ns (at most 0.04545), dip_at[151]_reg/CLK at 0.4644, mean 0.3975; 2 of 1298 port registers over
+    OPEN  routing      rules/Short/M4: 3: VSS and net12198 at 156.201 111.660 um, g_level[5] and net12198 at 156.249 111.660 um, g_level[5] and net4654
+
+Both failures are pending rows with nothing under them, and the rows were
+removed, so the run stands open on routing, LVS and port skew.
+``make lisp_pipe-sram_hold`` passes on the final database (worst 84.5 ps, the
+RLOC SRAM's ``ce_in``; 105.8 ps on the map-cache SRAM).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - second run
+     - third run
+   * - setup, hold (worst corner)
+     - met, met
+     - +4.2 ps (SS), +7.3 ps (FF)
+   * - port-register skew at SS
+     - 81.7 ps, 20 registers
+     - 67.0 ps, 2 registers
+   * - signal slew pins
+     - 2
+     - 0
+   * - SRAM inputs behind hold buffers
+     - 117
+     - 0
+   * - map-cache SRAM input hold at FF
+     - 14.0 ps
+     - 105.8 ps
+   * - route markers, shorts, DRC markers
+     - 7, 1, 2
+     - 3, 1, 0
+   * - static drop
+     -
+     - 0.77%
+
+Open after this run:
+
+* The pin-column violations. Each is a via on the M3 track 31 nm inside
+  ``g_level[5]``'s pin edge, placed by a net that passes the trie SRAMs
+  (``net4747``, ``net4654`` and ``net12198`` run between repair buffers at
+  x = 158 and x = 76 µm). The global-route adjustment of that column did not
+  keep them out. Next: keep the repair buffers of such nets off the pin faces
+  (a wider halo on the SRAMs' pin side), which needs a new placement.
+* Port skew on ``dip_at[151]_reg`` and ``hash_at[283]_reg``, 21 ps over the
+  limit at SS. Their clock paths have not been read yet, so it is not known
+  whether they hang on a split group that the rounds at the tree stage judged.
+* A route of the violating nets alone was tried on the second run's routed
+  database, with every other net's guides removed so that the router would
+  keep their wires: the first iteration ended at 172 violations against 3
+  before, and the third at 114, so the trial was stopped. The ECO still
+  routes every net.
+* An SRAM input behind an inverter and a hold buffer would not be moved by
+  the repairs' hook; none was in this run.

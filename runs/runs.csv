@@ -77,3 +77,6 @@ lisp_engine_routed_views,lisp_engine,route,,,,,1,,"17 detailed-route iterations 
 lisp_pipe_closure_1,lisp_pipe,eco,18.5,0,-106.8,0,7,36556,"commit df11d57; ECO resized 26 clock drivers; SRAM clock feed rerouted 527 um; sign-off FAIL (slack, lvs, routing)"
 lisp_pipe_closure_2,lisp_pipe,eco,14.2,0,6.7,0,7,36556,"commit 6405764; clock drivers kept; sign-off FAIL (routing 7, lvs 1 short, drc 2 M4.S.1), port skew 81.7 ps"
 lisp_engine_third_pass,lisp_engine,global_route,-31.6,-507.8,-18.9,0,,339830.4,"commit 6405764; stages in channels 2 and 6, new grid, 3605 hold buffers after the tree; estimates on the partition's first closure-run views"
+lisp_pipe_closure_3_preeco,lisp_pipe,route,15.1,0,-7.6,0,1,36556,"commit d6626f1; routed database judged without the ECO; sign-off: port skew 66.7 ps on 2, slew 2 pins at 0.3227 ns, 1 route short; lvs, drc, sram_hold pass"
+lisp_pipe_closure_3,lisp_pipe,eco,4.2,0,7.3,0,3,36556,"commit d6626f1; feed repeaters, port groups in rounds, pin-column adjustment, 64 route iterations; sign-off open: routing 3, lvs 1 short, port skew 67.0 ps on 2"
+lisp_engine_third_pass_sl,lisp_engine,global_route,-15.6,-716.3,-21.9,0,,339830.4,"commit d893cbd; super-low port-leg repeaters; estimates on the partition's second closure-run views; -23.0 ps before the swap"

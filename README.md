@@ -14,29 +14,31 @@ polices, queues and arbitrates.
 
 The design is **not signed off**. The partition, at the outline that RTL
 freeze derives (281.2 x 130 um), is routed, filled, streamed to GDS and
-judged by a whole `signoff` run in its second closure run (commit `6405764`,
-runs/lisp_pipe_closure.rst): setup and hold are met at every corner in both
-modes, the clock-pin slew and the earlier slew pins are closed, and IR,
-gate-level simulation, equivalence, mutants and coverage pass; it fails on 7
-routing markers, one short and 2 DRC markers that the ECO's route of every
-net leaves beside the SRAMs at x = 156 um, and leaves port-register skew
-(81.7 ps against 45.45) and two slew pins open. The top has been rebuilt to
+judged by a whole `signoff` run in its third closure run (commit `d6626f1`,
+runs/lisp_pipe_closure.rst, "Third run"): setup and hold are met at every
+corner in both modes, slew, DRC on the windows drawn, IR (0.77%), gate-level
+simulation, equivalence, mutants and coverage pass, and every SRAM input meets
+hold at FF with no hold buffer on its net. It stays open on 3 routing markers
+and one short in the pin column of one trie SRAM, and on port-register skew
+(67.0 ps against 45.45 on 2 of 1,298 registers). The top has been rebuilt to
 the plan's revision (pass-through stages in channels 2 and 6, banded clock
 offsets, a new grid, delay cells on the partitions' scan inputs, chains in
-clock-leaf order) and taken to global route on the partition's first
-closure-run views without overflow: setup -31.6 ps and hold -18.9 ps on the
-estimate, 3,605 hold buffers after the tree against 11,592 before
-(runs/lisp_engine_third_pass.rst). Its detailed route, ECO and sign-off have
-not run in this pass; the top's last whole sign-off run is the second pass
-below (commits `3faea36` and `86679f2`), with setup -307.1 ps, hold -62.0 ps,
-a static drop of 13.6% on its earlier grid and 1,112 M6.W.2 markers.
+clock-leaf order, super-low-threshold repeaters on the pass-through's port
+legs) and taken to global route on the partition's second closure-run views
+without overflow: setup -15.6 ps, none on the pass-through, and hold
+-21.9 ps on the estimate (runs/lisp_engine_third_pass.rst). Its detailed
+route, ECO and sign-off have not run in this pass; the top's last whole
+sign-off run is the second pass below (commits `3faea36` and `86679f2`), with
+setup -307.1 ps, hold -62.0 ps, a static drop of 13.6% on its earlier grid
+and 1,112 M6.W.2 markers.
 The RTL is frozen at commit `81c17a8`.
 
 ## Targets and results
 
-Figures come from commit `6405764` (the partition's second closure run and the
-top's third pass to global route, runs/lisp_pipe_closure.rst and
-runs/lisp_engine_third_pass.rst) where a row names it, from commits `3faea36` and `86679f2` (the top's second pass on the routed partition's views, routed at
+Figures come from commit `d6626f1` (the partition's third closure run,
+runs/lisp_pipe_closure.rst, "Third run") and `d893cbd` (the top's third pass
+to global route with the port legs' repeaters, runs/lisp_engine_third_pass.rst)
+where a row names them, from `6405764` (the partition's second closure run) where a row names it, from commits `3faea36` and `86679f2` (the top's second pass on the routed partition's views, routed at
 the first, its GDS with the merge fixed, sign-off run with drc and flat timing at the second,
 runs/lisp_engine_routed_views.rst), `9c48bb7` (the
 first pass's whole sign-off run and flat timing, runs/lisp_engine_first_pass.rst), `0294d4e`, `5d88a36` and `4f13716`
@@ -58,20 +60,20 @@ so all timing figures below are estimates.
 |---|---|---|---|
 | lookups per cycle per pipe | at least 0.999 | 1.0000 at both levels | bench `+test=workload` |
 | descriptor to header latency | at most 29 cycles | 27 at both levels | bench `+test=workload` |
-| `lisp_pipe` setup, routed, 5% OCV | no violation | met at every corner in both modes on the second closure run (+14.2 ps at the ECO's own timing); +12.9 ps in the routed pass | runs/lisp_pipe_closure.rst |
-| `lisp_pipe` hold, routed | no violation | met at every corner in both modes on the second closure run, after 129 ECO hold buffers (-106.8 ps at FF on the first closure run) | runs/lisp_pipe_closure.rst |
-| `lisp_pipe` clock-pin slew at TT | at most 60 ps | met on the second closure run (`6405764`); 60.44 ps on 1 pin in the routed pass | runs/lisp_pipe_closure.rst |
-| `lisp_pipe` port-register skew | at most 45 ps | 81.7 ps at SS on 20 of 1,298 port registers (`punt_data[35]_reg`), second closure run: **open** (54.9 ps on 12 in the routed pass) | runs/lisp_pipe_closure.rst |
-| `lisp_pipe` detailed route | no violation | 7 markers and 1 short left by the ECO's route beside the SRAMs, second closure run: **open** (0 in the routed pass) | runs/lisp_pipe_closure.rst |
-| `lisp_pipe` static IR drop | at most 1.0% | 0.732% on VDD and 0.746% on VSS (1.196% in the ECO run, whose tree had a delay chain at its root) | runs/lisp_pipe_outline.rst, "Routed pass" |
+| `lisp_pipe` setup, routed, 5% OCV | no violation | met at every corner in both modes on the third closure run (+4.2 ps at SS); +14.2 ps on the second | runs/lisp_pipe_closure.rst |
+| `lisp_pipe` hold, routed | no violation | met at every corner in both modes on the third closure run (+7.3 ps at FF), after 143 ECO hold buffers | runs/lisp_pipe_closure.rst |
+| `lisp_pipe` clock-pin slew at TT | at most 60 ps | met on the second and third closure runs (42.4 ps, `d6626f1`); 60.44 ps on 1 pin in the routed pass | runs/lisp_pipe_closure.rst |
+| `lisp_pipe` port-register skew | at most 45 ps | 67.0 ps at SS on 2 of 1,298 port registers (`dip_at[151]_reg`), third closure run: **open** (81.7 ps on 20 in the second) | runs/lisp_pipe_closure.rst |
+| `lisp_pipe` detailed route | no violation | 3 markers and 1 short in the pin column of `g_level[5]`, third closure run: **open** (7 and 1 in the second) | runs/lisp_pipe_closure.rst |
+| `lisp_pipe` static IR drop | at most 1.0% | 0.77% (third closure run); 0.732% on VDD and 0.746% on VSS in the routed pass | runs/lisp_pipe_closure.rst |
 | `lisp_pipe` equivalence, gate-level sim, coverage, bench | pass | pass; coverage 100% of lines and branches | runs/lisp_pipe_outline.rst, "Routed pass" |
 | `lisp_pipe` LVS and routing rules | clean | pass (metal and vias traced to the cells' pins; the kit has no LVS deck) | runs/lisp_pipe_outline.rst, "Routed pass" |
 | `lisp_pipe` DRC | clean | passes on the 76 of 377 windows that the deck drew | runs/lisp_pipe_outline.rst, "Routed pass" |
 | `lisp_engine` setup at placement | about -45 ps | -296.8 ps on the placement estimate of the 1,167 um die (routed partition views); -230.3 ps on the 1,152 um die of the first pass; best -142.1 ps on the layer-aware global-route estimate (`81c17a8`): **open**, missed after three attempts (signoff/pending) | runs/lisp_engine_routed_views.rst, runs/lisp_engine_place_repair.rst |
 | `lisp_engine` clock tree | spine with a tap per channel | bands fed by a tree repeated at every band centre: bands 1,265.4 to 1,283.3 ps, partition pins 876.5 to 897.3 ps, lead 368.1 to 406.8 ps against 380 (SS, placement parasitics); first pass 1,375.9 to 1,396.0 ps | runs/lisp_engine_routed_views.rst |
 | `lisp_engine` after the tree's repair | no violation | setup -137.4 ps with `scan_en` low, hold -40.7 ps after 11,592 hold buffers (first pass -379.7 and -55.8 ps after 12,680): **open** | runs/lisp_engine_routed_views.rst |
-| `lisp_engine` at global route | no overflow, no violation | no gcell over capacity after ten congestion iterations (the first pass's 30 um north region had 1,538); setup -67.6 ps, hold -14.8 ps, no repair: **open** | runs/lisp_engine_routed_views.rst |
-| SRAM input hold at FF without hold buffers | every input, no buffer on its net | all 2,398 inputs met (worst 14.0 ps), but 117 have hold buffers of the tree's repair upstream: **open** (the restated rule of review case R10) | runs/lisp_pipe_closure.rst |
+| `lisp_engine` at global route | no overflow, no violation | no gcell over capacity; setup -15.6 ps (input ports into partition pins, none on the pass-through) and hold -21.9 ps on the estimate, third pass with super-low port-leg repeaters (`d893cbd`, -23.0 ps with the regular ones); -67.6 ps in the second pass, -307.1 ps once routed: **open** | runs/lisp_engine_third_pass.rst |
+| SRAM input hold at FF without hold buffers | every input, no buffer on its net | all 2,398 inputs met with no hold buffer on their nets, worst 84.5 ps (RLOC SRAM `ce_in`), third closure run (117 behind hold buffers and 14.0 ps on the map-cache SRAM in the second) | runs/lisp_pipe_closure.rst |
 | cells, partition | about 25,000 (estimate) | 18,036 standard cells at synthesis, 5,606 flops | signoff figures |
 | cells, top | about 18,000 (estimate) | 37,893 standard cells at synthesis on this machine's Yosys (38,520 before), review case R6 | flow/count_cells.py |
 | SRAM macros | 88 | 88 | synthesis |
@@ -113,15 +115,22 @@ port stall timing checked at every edge, coverage in CI, the hand-off target
 with its manifest, the restricted-list check for any netlist, and the cell
 count through kept hierarchy (8 macros at the top).
 
-Open, each with its figure in `signoff/pending`: at the partition, the ECO's
-route markers, short and DRC markers beside the SRAMs, port-register skew on
-the punt record registers, two slew pins (the map-cache SRAM's clock feed)
-and hold buffers upstream of 117 SRAM inputs; at the top, everything after
-its global route (detailed route, ECO, sign-off, flat timing, gate-level
-simulation, the flush of the final netlist), the faster port-leg repeaters of
-review case R11 (the wide-spaced M7 rule did not route), its timing at
-placement, and the figures of its last sign-off run, which the third pass has
-not yet replaced.
+Also closed in the third closure run: the slew pins, the SRAM inputs behind
+hold buffers (the SRAM hold rule of review case R10 passes), the map-cache
+SRAM's clock feed, DRC on the windows drawn, and the punt record registers'
+port skew. The top's port legs have super-low-threshold repeaters after a
+comparison of seven cells on one hop (review case R11), and the top's second
+mutant draw catches 26 of 30.
+
+Open, each with its figure in `signoff/pending`: at the partition, the 3
+route markers and one short that the ECO's route leaves in one trie SRAM's
+pin column, and port-register skew on two registers; at the top, everything
+after its global route (detailed route, ECO, sign-off, flat timing,
+gate-level simulation, the flush of the final netlist), the input ports that
+reach partition pins through hold buffers (-15.6 ps at global route), its
+timing at placement, and the figures of its last sign-off run, which the
+third pass has not yet replaced. The top has not been rebuilt on the third
+closure run's partition views.
 
 RTL freeze: the RTL is frozen at commit `81c17a8`, the last commit that
 changed `rtl/`. The routed partition after its ECO holds 3,889.0 um2 of
