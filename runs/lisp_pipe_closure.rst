@@ -289,8 +289,12 @@ Open after this run:
   keep them out. Next: keep the repair buffers of such nets off the pin faces
   (a wider halo on the SRAMs' pin side), which needs a new placement.
 * Port skew on ``dip_at[151]_reg`` and ``hash_at[283]_reg``, 21 ps over the
-  limit at SS. Their clock paths have not been read yet, so it is not known
-  whether they hang on a split group that the rounds at the tree stage judged.
+  limit at SS. ``dip_at[151]_reg`` hangs on split group ``clock_split_7``
+  below ``clkbuf_leaf_24_u_carry_dip``, whose stage reads 92.3 ps at SS on the
+  routed parasitics, against 25 to 30 ps for the buffers above it; its parent
+  net drives 14 loads (38.6 fF). The rounds at the tree stage did not list
+  the group, so it stood within 20 ps of the mean on placement parasitics.
+  The path of ``hash_at[283]_reg`` has not been read.
 * A route of the violating nets alone was tried on the second run's routed
   database, with every other net's guides removed so that the router would
   keep their wires: the first iteration ended at 172 violations against 3
