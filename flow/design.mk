@@ -47,6 +47,9 @@ SYNTH_VARS := DESIGN CLOCK_PERIOD_PS RTL_FILES BLACKBOXES SYNTH_MACRO_LIBS
 SYNTH_VARS += $(if $(SLANG_KEEP_HIERARCHY),SLANG_KEEP_HIERARCHY)
 SYNTH_MACRO_LIBS = $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
 MACRO_LIBS = $(SYNTH_MACRO_LIBS) $(BLOCK_LIBS)
+# a partition's timing views at every corner: each stage that times the level reads them, while the floorplan's database
+# holds only the partition's abstract, so a new view would otherwise leave those stages standing
+BLOCK_TIMING = $(foreach lib,$(BLOCK_LIBS),$(lib) $(lib:_SS.lib=_TT.lib) $(lib:_SS.lib=_FF.lib))
 
 $(DIR)/1_synth.hash: $(KIT_DIR)/kit.tcl FORCE
 	@$(STAMP) $@ --files flow/synth.tcl $(RTL_FILES) $(KIT_DIR)/kit.tcl $(KIT_DIR)/withdrawn.txt \
@@ -81,7 +84,7 @@ DETAIL_PLACE_TCL ?= flow/place.tcl
 PLACE_VARS := DESIGN SDC_FILES MACRO_LEFS MACRO_LIBS PLACE_DENSITY SIGNAL_LAYERS CLOCK_LAYERS $(PLACE_SETTINGS)
 
 $(DIR)/3_1_global_place.hash: $(DIR)/2_floorplan.odb FORCE
-	@$(STAMP) $@ --files $(DIR)/2_floorplan.odb $(GLOBAL_PLACE_TCL) $(PLACE_HOOKS) flow/load.tcl flow/load_timing.tcl $(SDC_FILES) \
+	@$(STAMP) $@ --files $(DIR)/2_floorplan.odb $(GLOBAL_PLACE_TCL) $(BLOCK_TIMING) $(PLACE_HOOKS) flow/load.tcl flow/load_timing.tcl $(SDC_FILES) \
 	  /opt/signoff/sdc.tcl --vars $(call settings,$(PLACE_VARS))
 
 $(DIR)/3_1_global_place.odb: $(DIR)/3_1_global_place.hash
@@ -91,7 +94,7 @@ $(DIR)/3_1_global_place.odb: $(DIR)/3_1_global_place.hash
 	  || (tail -30 $(LOGS)/3_1_global_place.log; exit 1)
 
 $(DIR)/3_place.hash: $(DIR)/3_1_global_place.odb FORCE
-	@$(STAMP) $@ --files $(DIR)/3_1_global_place.odb $(DETAIL_PLACE_TCL) $(PLACE_HOOKS) flow/load.tcl flow/load_timing.tcl $(SDC_FILES) \
+	@$(STAMP) $@ --files $(DIR)/3_1_global_place.odb $(DETAIL_PLACE_TCL) $(BLOCK_TIMING) $(PLACE_HOOKS) flow/load.tcl flow/load_timing.tcl $(SDC_FILES) \
 	  /opt/signoff/sdc.tcl --vars $(call settings,$(PLACE_VARS))
 
 $(DIR)/3_place.odb: $(DIR)/3_place.hash
@@ -104,7 +107,7 @@ $(DIR)/3_place.odb: $(DIR)/3_place.hash
 REPORT_TIMING_TCL ?= flow/report_timing.tcl
 
 $(DIR)/3_timing.hash: $(DIR)/3_place.odb FORCE
-	@$(STAMP) $@ --files $(DIR)/3_place.odb $(REPORT_TIMING_TCL) flow/load.tcl flow/load_timing.tcl $(SDC_FILES) \
+	@$(STAMP) $@ --files $(DIR)/3_place.odb $(REPORT_TIMING_TCL) $(BLOCK_TIMING) flow/load.tcl flow/load_timing.tcl $(SDC_FILES) \
 	  /opt/signoff/sdc.tcl --vars $(call settings,$(PLACE_VARS))
 
 $(REPORTS)/3_place_timing.rpt: $(DIR)/3_timing.hash
@@ -219,7 +222,7 @@ cts: $(DIR)/4_cts.odb
 CTS_TCL ?= flow/cts.tcl
 
 $(DIR)/4_1_cts.hash: $(DIR)/3_3_scan.odb FORCE
-	@$(STAMP) $@ --files $(DIR)/3_3_scan.odb $(CTS_TCL) flow/sram_lead.tcl flow/load_timing.tcl $(SDC_FILES) /opt/signoff/sdc.tcl \
+	@$(STAMP) $@ --files $(DIR)/3_3_scan.odb $(CTS_TCL) $(BLOCK_TIMING) flow/sram_lead.tcl flow/load_timing.tcl $(SDC_FILES) /opt/signoff/sdc.tcl \
 	  --vars $(call settings,$(CTS_VARS))
 
 $(DIR)/4_1_cts.odb: $(DIR)/4_1_cts.hash
@@ -229,7 +232,7 @@ $(DIR)/4_1_cts.odb: $(DIR)/4_1_cts.hash
 	  || (tail -30 $(LOGS)/4_1_cts.log; exit 1)
 
 $(DIR)/4_cts.hash: $(DIR)/4_1_cts.odb FORCE
-	@$(STAMP) $@ --files $(DIR)/4_1_cts.odb flow/cts_repair.tcl flow/repair.tcl flow/load_corners.tcl $(PLACE_HOOKS) $(SDC_FILES) /opt/signoff/sdc.tcl \
+	@$(STAMP) $@ --files $(DIR)/4_1_cts.odb flow/cts_repair.tcl $(BLOCK_TIMING) flow/repair.tcl flow/load_corners.tcl $(PLACE_HOOKS) $(SDC_FILES) /opt/signoff/sdc.tcl \
 	  --vars $(call settings,$(CTS_VARS))
 
 $(DIR)/4_cts.odb: $(DIR)/4_cts.hash
@@ -272,7 +275,7 @@ gds: $(DIR)/6_final.gds
 views: $(DIR)/6_views.done
 
 $(DIR)/5_1_grt.hash: $(DIR)/4_cts.odb FORCE
-	@$(STAMP) $@ --files $(DIR)/4_cts.odb $(GRT_TCL) flow/repair.tcl flow/load_corners.tcl $(PLACE_HOOKS) $(SDC_FILES) /opt/signoff/sdc.tcl \
+	@$(STAMP) $@ --files $(DIR)/4_cts.odb $(GRT_TCL) $(BLOCK_TIMING) flow/repair.tcl flow/load_corners.tcl $(PLACE_HOOKS) $(SDC_FILES) /opt/signoff/sdc.tcl \
 	  --vars $(call settings,$(GRT_VARS))
 
 $(DIR)/5_1_grt.odb: $(DIR)/5_1_grt.hash
@@ -305,7 +308,7 @@ ECO_REROUTE_ALL ?= 1
 eco: $(DIR)/5_2_eco.odb
 
 $(DIR)/5_2_eco.hash: $(DIR)/5_route.odb FORCE
-	@$(STAMP) $@ --files $(DIR)/5_route.odb $(REPORTS)/5_route_drc.rpt flow/eco.tcl flow/load_corners.tcl $(SDC_FILES) $(ECO_PLACE_HOOKS) \
+	@$(STAMP) $@ --files $(DIR)/5_route.odb $(REPORTS)/5_route_drc.rpt $(BLOCK_TIMING) flow/eco.tcl flow/load_corners.tcl $(SDC_FILES) $(ECO_PLACE_HOOKS) \
 	  /opt/signoff/sdc.tcl --vars $(call settings,$(ECO_VARS) ECO_CORNERS)
 
 $(DIR)/5_2_eco.odb: $(DIR)/5_2_eco.hash
