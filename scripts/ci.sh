@@ -32,7 +32,7 @@ signoff_step() {
     step "$name" bash -c 'signoff run "$@" -j '"$jobs"' | tee /dev/stderr | tail -1 | grep -Eq "^SIGNOFF (PASS|OPEN|PARTIAL)"' _ "$@"
 }
 
-step model_tests python3 -m pytest -q tests/test_model.py tests/test_top_model.py
+step model_tests python3 -m pytest -q tests/test_model.py tests/test_top_model.py tests/test_generated_cases.py
 step withdrawn_check_rejects_bad make --no-print-directory check-withdrawn-bad
 step lock signoff lock
 signoff_step pipe_function signoff/lisp_pipe.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_lisp_pipe
