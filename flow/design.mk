@@ -305,7 +305,7 @@ ECO_REROUTE_ALL ?= 1
 eco: $(DIR)/5_2_eco.odb
 
 $(DIR)/5_2_eco.hash: $(DIR)/5_route.odb FORCE
-	@$(STAMP) $@ --files $(DIR)/5_route.odb $(REPORTS)/5_route_drc.rpt flow/eco.tcl flow/load_corners.tcl $(SDC_FILES) $(ECO_PLACE_HOOKS) \
+	@$(STAMP) $@ --files $(DIR)/5_route.odb $(REPORTS)/5_route_drc.rpt flow/eco.tcl flow/eco_ports.tcl flow/load_corners.tcl $(SDC_FILES) $(ECO_PLACE_HOOKS) \
 	  /opt/signoff/sdc.tcl --vars $(call settings,$(ECO_VARS) ECO_CORNERS)
 
 $(DIR)/5_2_eco.odb: $(DIR)/5_2_eco.hash

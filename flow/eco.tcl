@@ -5,6 +5,7 @@
 #   3. endpoints whose hold slack is under ECO_HOLD_MARGIN (ps), or ECO_PARTITION_HOLD_MARGIN on a partition's pin, get
 #      a buffer in front of their pin, a round at a time, while the pin keeps ECO_SETUP_KEEP (ps) of setup slack
 #   4. nets named in the detailed router's violation report are routed again
+# and, where a level sets them, the steps of flow/eco_ports.tcl first
 read_db $::env(IN)
 if {![grt::have_routes]} {
   error "eco: $::env(IN) has no global routes"
@@ -66,6 +67,17 @@ foreach net [$block getNets] {
 set reroute {}
 
 global_route -start_incremental
+
+# 0. a partition's own edits (flow/eco_ports.tcl): port registers far from the port registers' mean clock arrival
+#    move to a nearer clock net, and each SRAM's pin edge gets a keep-out on the layer above its pins
+if {[info exists ::env(ECO_PORT_SKEW)] && $::env(ECO_PORT_SKEW) ne ""} {
+  source [file dirname [info script]]/eco_ports.tcl
+  eco_port_skew $block $::env(ECO_PORT_SKEW) $::env(ECO_PORT_RADIUS)
+}
+if {[info exists ::env(ECO_PIN_KEEPOUT)] && $::env(ECO_PIN_KEEPOUT) ne ""} {
+  source [file dirname [info script]]/eco_ports.tcl
+  eco_pin_keepout $block $::env(ECO_PIN_KEEPOUT_LAYER) $::env(ECO_PIN_KEEPOUT)
+}
 
 # 1. clock drivers
 # the next stronger cell of the same threshold voltage; a clock gate keeps its kind

@@ -111,6 +111,26 @@ ECO_HOLD_MARGIN = 8
 # the input paths lost 150 ps of setup (runs/lisp_pipe_eco.rst), and resizing those over 70 ps (26) rerouted an SRAM's
 # clock feed 340 um longer, 0.80 ns of slew and -106.8 ps of hold at FF (runs/lisp_pipe_closure.rst)
 ECO_CLOCK_SLEW = 0
+# port registers as sign-off counts them (chain ends included, scan_en held low as in the main mode) that stand over
+# 35 ps from the port registers' mean clock arrival (late arrival on the extracted parasitics) move to a clock net within
+# 40 um, under the same gate, whose sinks arrive nearer the mean, with 0.3 ps per um allowed for the new branch's wire
+# and a slew under 50 ps (flow/eco_ports.tcl); 10 ps of the 45.45 ps limit are left to the route. in the third closure
+# run two chain ends stood 67.0 ps (dip_at[151]_reg, SS) and 52.7 ps (hash_at[283]_reg, FF) from the mean after the
+# ECO; dip_at[151]_reg's own leaf arrives 60 ps late, and the nearest leaf nearer the mean lies 35 um away
+# (runs/lisp_pipe_closure.rst, "Third run")
+ECO_PORT_SKEW = 35
+ECO_PORT_RADIUS = 40
+ECO_PORT_WIRE = 0.3
+ECO_PORT_SLEW = 50
+ECO_PORT_CASE = scan_en 0
+ECO_PORT_SKIP = test_mode
+# every violation of the third closure run was a via of a net that came down on the M5 track just inside
+# g_level[5]'s pin edge and landed its M4 enclosure on the SRAM's VSS strip and obstruction (net12198 at x = 156.204,
+# 0.112 um inside the edge); M5 inside each pin edge is kept out over 0.5 um, so such vias land outside the SRAM
+ECO_PIN_KEEPOUT = 0.5
+ECO_PIN_KEEPOUT_LAYER = M5
+LEVEL_ECO_VARS = ECO_PORT_SKEW ECO_PORT_RADIUS ECO_PORT_WIRE ECO_PORT_SLEW ECO_PORT_CASE ECO_PORT_SKIP ECO_PIN_KEEPOUT \
+  ECO_PIN_KEEPOUT_LAYER
 # the final stage takes the ECO's database, which closed hold with no routing violation (runs/lisp_pipe_eco.rst)
 FINAL_IN = $(DIR)/5_2_eco.odb
 # fill of each threshold flavour, since the filler placer matches a row's neighbours
