@@ -291,7 +291,7 @@ $(DIR)/5_route.odb: $(DIR)/5_route.hash
 
 # hold repair on the routed block against its extracted parasitics, then an incremental route of the nets it touched
 ECO_VARS := DESIGN SDC_FILES MACRO_LEFS MACRO_LIBS SIGNAL_LAYERS CLOCK_LAYERS ECO_HOLD_MARGIN ECO_HOLD_CELL ECO_HOLD_ROUNDS \
-  ECO_SETUP_KEEP ECO_CLOCK_SLEW ECO_REROUTE_ALL ROUTE_END_ITER
+  ECO_SETUP_KEEP ECO_CLOCK_SLEW ECO_REROUTE_ALL ROUTE_END_ITER ECO_SLEW_MARGIN
 # a level may add its own, such as the top's placement hooks
 ECO_VARS += $(LEVEL_ECO_VARS)
 # the ECO judges hold and slew at every corner that sign-off reads
@@ -301,6 +301,7 @@ ECO_HOLD_ROUNDS ?= 8
 ECO_SETUP_KEEP ?= 20
 ECO_CLOCK_SLEW ?= 50
 ECO_REROUTE_ALL ?= 1
+ECO_SLEW_MARGIN ?= 5
 .PHONY: eco
 eco: $(DIR)/5_2_eco.odb
 

@@ -70,9 +70,10 @@ global_route -start_incremental
 
 # 0. a partition's own edits (flow/eco_ports.tcl): port registers far from the port registers' mean clock arrival
 #    move to a nearer clock net, and each SRAM's pin edge gets a keep-out on the layer above its pins
+set port_buffers {}
 if {[info exists ::env(ECO_PORT_SKEW)] && $::env(ECO_PORT_SKEW) ne ""} {
   source [file dirname [info script]]/eco_ports.tcl
-  eco_port_skew $block $::env(ECO_PORT_SKEW) $::env(ECO_PORT_RADIUS)
+  set port_buffers [eco_port_skew $block $::env(ECO_PORT_SKEW) $::env(ECO_PORT_RADIUS)]
 }
 if {[info exists ::env(ECO_PIN_KEEPOUT)] && $::env(ECO_PIN_KEEPOUT) ne ""} {
   source [file dirname [info script]]/eco_ports.tcl
@@ -95,7 +96,8 @@ proc stronger {master} {
   }
   return ""
 }
-set resized {}
+# the port registers' own clock buffers are new cells, legalised with the resized ones
+set resized $port_buffers
 # times here are in the libraries' unit, ps
 set limit $::env(ECO_CLOCK_SLEW)
 foreach net [$block getNets] {
@@ -136,7 +138,9 @@ set masters {}
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
-repair_design
+# with ECO_SLEW_MARGIN percent of margin, since the route of every net and the hold buffers that follow move a slew by a
+# few picoseconds: the third closure run's fourth ECO left two pins 1.1 ps over the 320 ps limit at SS
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
 set repaired {}
 foreach inst [$block getInsts] {
   set name [$inst getName]

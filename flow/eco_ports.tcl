@@ -87,7 +87,12 @@ proc eco_centre {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# returns the instances whose clock pin moved
+# each port register over the limit is judged against every clock net under its own gate whose nearest sink lies within
+# the radius, at that sink: hung on the net directly, it takes the sink's arrival with ECO_PORT_WIRE ps per um of the
+# new branch (an allowance, not a measured figure), as long as the sink's slew is under ECO_PORT_SLEW; through a
+# buffer of its own (ECO_PORT_BUFFER beside the register), it takes the sink's arrival plus ECO_PORT_BUFFER_DELAY ps
+# and the same allowance for its wire (also allowances), whatever the sink's slew, since only the buffer's input sees it. The choice nearest the mean
+# wins if it is nearer than the register stands. Returns the new buffers, for the legalisation.
 proc eco_port_skew {block limit radius} {
   set units [$block getDbUnitsPerMicron]
   set ports [eco_port_registers]
@@ -97,31 +102,30 @@ proc eco_port_skew {block limit radius} {
   }
   set mean [expr {$sum / [dict size $ports]}]
   puts [format "eco: %d port registers, mean clock arrival %.1f ps" [dict size $ports] $mean]
-  # the clock nets as they stand: source, sinks' mean arrival and sink locations
+  # the clock nets as they stand: source, and each sink's location, arrival and slew
   set nets {}
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
       continue
     }
-    set total 0.0
-    set count 0
-    set points {}
-    set slew 0.0
+    set sinks {}
     foreach iterm [$net getITerms] {
       if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
         continue
       }
       set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-      set total [expr {$total + [eco_arrival $pin]}]
-      set slew [expr {max($slew, [get_property [get_pins $pin] slew_max])}]
-      incr count
-      lappend points [eco_centre $iterm]
+      lappend sinks [list {*}[eco_centre $iterm] [eco_arrival $pin] [get_property [get_pins $pin] slew_max]]
     }
-    if {$count} {
-      dict set nets [$net getName] [list [eco_clock_source $net] [expr {$total / $count}] $points $slew $count]
+    if {[llength $sinks]} {
+      dict set nets [$net getName] [list [eco_clock_source $net] $sinks]
     }
   }
-  set moved {}
+  set buffer_master [[ord::get_db] findMaster $::env(ECO_PORT_BUFFER)]
+  if {$buffer_master eq "NULL"} {
+    error "eco: no cell $::env(ECO_PORT_BUFFER)"
+  }
+  set buffers {}
+  set moved 0
   foreach name [lsort [dict keys $ports]] {
     set arrival [eco_arrival $name/CLK]
     set error [expr {abs($arrival - $mean)}]
@@ -135,18 +139,34 @@ proc eco_port_skew {block limit radius} {
     set best ""
     set best_error $error
     foreach candidate [dict keys $nets] {
-      lassign [dict get $nets $candidate] candidate_source candidate_arrival points slew count
-      if {$candidate eq [$current getName] || $candidate_source ne $source || $slew > $::env(ECO_PORT_SLEW)} {
+      lassign [dict get $nets $candidate] candidate_source sinks
+      if {$candidate_source ne $source} {
         continue
       }
+      # the sink nearest the register
       set distance Inf
-      foreach point $points {
-        set distance [expr {min($distance, (abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)) / double($units))}]
+      foreach sink $sinks {
+        lassign $sink sx sy sink_arrival sink_slew
+        set d [expr {(abs($sx - $x) + abs($sy - $y)) / double($units)}]
+        if {$d < $distance} {
+          set distance $d
+          set near_arrival $sink_arrival
+          set near_slew $sink_slew
+        }
       }
-      # the new branch's wire is allowed ECO_PORT_WIRE ps per um: an allowance, not a measured figure
-      set candidate_error [expr {abs($candidate_arrival + $distance * $::env(ECO_PORT_WIRE) - $mean)}]
-      if {$distance <= $radius && $candidate_error < $best_error} {
-        set best $candidate
+      if {$distance > $radius} {
+        continue
+      }
+      if {$candidate ne [$current getName] && $near_slew <= $::env(ECO_PORT_SLEW)} {
+        set candidate_error [expr {abs($near_arrival + $distance * $::env(ECO_PORT_WIRE) - $mean)}]
+        if {$candidate_error < $best_error} {
+          set best [list direct $candidate $near_arrival $distance]
+          set best_error $candidate_error
+        }
+      }
+      set candidate_error [expr {abs($near_arrival + $distance * $::env(ECO_PORT_WIRE) + $::env(ECO_PORT_BUFFER_DELAY) - $mean)}]
+      if {$candidate_error < $best_error} {
+        set best [list buffer $candidate $near_arrival $distance]
         set best_error $candidate_error
       }
     }
@@ -155,14 +175,29 @@ proc eco_port_skew {block limit radius} {
         $name $arrival $mean $radius [lindex $source 0]]
       continue
     }
+    lassign $best kind net_name tap_arrival distance
     $iterm disconnect
-    $iterm connect [$block findNet $best]
-    lappend moved $name
-    puts [format "eco: port register %s at %.1f ps against a mean of %.1f moved from %s to %s (sinks at %.1f ps, %.1f ps from the mean with the wire's allowance), under %s" \
-      $name $arrival $mean [$current getName] $best [lindex [dict get $nets $best] 1] $best_error [lindex $source 0]]
+    if {$kind eq "direct"} {
+      $iterm connect [$block findNet $net_name]
+    } else {
+      set index [llength $buffers]
+      set buffer [odb::dbInst_create $block $buffer_master eco_port_clock_$index]
+      set branch [odb::dbNet_create $block eco_port_clock_net_$index]
+      $branch setSigType CLOCK
+      [$buffer findITerm A] connect [$block findNet $net_name]
+      [$buffer findITerm Y] connect $branch
+      $iterm connect $branch
+      $buffer setLocation [expr {$x - [$buffer_master getWidth] / 2}] [[[$block findInst $name] getBBox] yMin]
+      $buffer setPlacementStatus PLACED
+      lappend buffers [$buffer getName]
+    }
+    incr moved
+    puts [format "eco: port register %s at %.1f ps against a mean of %.1f hung %s on %s, whose sink %.1f um away arrives at %.1f ps: %.1f ps from the mean with the allowances, under %s" \
+      $name $arrival $mean [expr {$kind eq "direct" ? "directly" : "through a buffer of its own"}] $net_name $distance \
+      $tap_arrival $best_error [lindex $source 0]]
   }
-  puts "eco: [llength $moved] port registers moved to another clock net"
-  return $moved
+  puts "eco: $moved port registers moved to another clock net, [llength $buffers] of them through a buffer of their own"
+  return $buffers
 }
 
 proc eco_pin_keepout {block layer_name width} {

@@ -114,14 +114,21 @@ ECO_CLOCK_SLEW = 0
 # port registers as sign-off counts them (chain ends included, scan_en held low as in the main mode) that stand over
 # 35 ps from the port registers' mean clock arrival (late arrival on the extracted parasitics) move to a clock net within
 # 40 um, under the same gate, whose sinks arrive nearer the mean, with 0.3 ps per um allowed for the new branch's wire
-# and a slew under 50 ps (flow/eco_ports.tcl); 10 ps of the 45.45 ps limit are left to the route. in the third closure
+# and a slew under 65 ps at SS (flow/eco_ports.tcl); 10 ps of the 45.45 ps limit are left to the route. Clock-pin
+# slew reads 1.36 times at SS what it reads at TT (hash_at[283]_reg/CLK 43.3 against 31.95 ps), so 65 ps stands near
+# 48 ps at TT against the limit of 60; at 50 ps the leaf nearer the mean that hash_at[283]_reg needed was refused. in the third closure
 # run two chain ends stood 67.0 ps (dip_at[151]_reg, SS) and 52.7 ps (hash_at[283]_reg, FF) from the mean after the
 # ECO; dip_at[151]_reg's own leaf arrives 60 ps late, and the nearest leaf nearer the mean lies 35 um away
 # (runs/lisp_pipe_closure.rst, "Third run")
 ECO_PORT_SKEW = 35
 ECO_PORT_RADIUS = 40
 ECO_PORT_WIRE = 0.3
-ECO_PORT_SLEW = 50
+ECO_PORT_SLEW = 65
+# a register that no net near it serves directly may take a buffer of its own, judged at 30 ps at SS with a slow
+# input (an allowance): hash_at[283]_reg's nearest nets were all late or over the slew bound, such as the upper net
+# clknet_3_7_0_u_carry_dip.clk, 150 ps of slew at its far leaf buffer, 7.2 um away, arriving there at 420.9 ps
+ECO_PORT_BUFFER = BUFx4_ASAP7_75t_L
+ECO_PORT_BUFFER_DELAY = 30
 ECO_PORT_CASE = scan_en 0
 ECO_PORT_SKIP = test_mode
 # every violation of the third closure run was a via of a net that came down on the M5 track just inside
@@ -129,7 +136,7 @@ ECO_PORT_SKIP = test_mode
 # 0.112 um inside the edge); M5 inside each pin edge is kept out over 0.5 um, so such vias land outside the SRAM
 ECO_PIN_KEEPOUT = 0.5
 ECO_PIN_KEEPOUT_LAYER = M5
-LEVEL_ECO_VARS = ECO_PORT_SKEW ECO_PORT_RADIUS ECO_PORT_WIRE ECO_PORT_SLEW ECO_PORT_CASE ECO_PORT_SKIP ECO_PIN_KEEPOUT \
+LEVEL_ECO_VARS = ECO_PORT_SKEW ECO_PORT_RADIUS ECO_PORT_WIRE ECO_PORT_SLEW ECO_PORT_BUFFER ECO_PORT_BUFFER_DELAY ECO_PORT_CASE ECO_PORT_SKIP ECO_PIN_KEEPOUT \
   ECO_PIN_KEEPOUT_LAYER
 # the final stage takes the ECO's database, which closed hold with no routing violation (runs/lisp_pipe_eco.rst)
 FINAL_IN = $(DIR)/5_2_eco.odb
