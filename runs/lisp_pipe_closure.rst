@@ -302,3 +302,116 @@ Open after this run:
   routes every net.
 * An SRAM input behind an inverter and a hold buffer would not be moved by
   the repairs' hook; none was in this run.
+
+Fourth run: ECO on the third run's routed database
+--------------------------------------------------
+
+The third run's placement, tree and route stand; only the ECO stage changed
+(``flow/eco.tcl``, ``flow/eco_ports.tcl``), and it starts again from the
+third run's routed database (commit ``d6626f1``). Causes, read from the third
+run's final database:
+
+* Port skew. Both registers over the limit are scan-chain ends:
+  ``dip_at[151]_reg`` is the first register of a chain (its ``SI`` from a
+  ``scan_in`` port) and ``hash_at[283]_reg`` drives ``scan_out[12]``.
+  Sign-off counts the registers at the ends of every port path, scan ports
+  included (1,298), while the tree stage's walk starts from the data ports
+  alone (1,381 registers, some of them behind the ``test_mode`` case), so the
+  rounds of the tree stage never judged these two. Both hang below the
+  ``u_carry_dip`` gate, whose leaves in the east half arrive late: the upper
+  net ``clknet_3_7_0_u_carry_dip.clk`` reaches its far leaf buffers with
+  120 to 153 ps of slew (BUFx12f at x = 211 µm, leaf buffers up to
+  x = 248 µm), and those leaves read 461 to 489 ps against a port mean of
+  414 ps (late arrival, SS).
+* Routing. The one net of the three markers and the short,
+  ``net12198``, comes down on M5 at x = 156.204 µm, 0.112 µm inside
+  ``g_level[5]``'s pin edge (x = 156.316 µm), to reach a repair buffer at
+  x = 158.5 µm, just outside the 1.5 µm pin halo; its V4 lands its M4
+  enclosure on the SRAM's VSS strip, which stops 0.096 µm inside the edge.
+  The SRAM's obstruction covers M1 to M4 only, so M5 inside the edge was free
+  to the router.
+
+Changes (ECO stage only):
+
+* The ECO finds the port registers as sign-off counts them (timing paths from
+  every input and to every output, ``scan_en`` held low as in the main mode)
+  and moves each that stands over 35 ps from their mean clock arrival
+  (``ECO_PORT_SKEW``) to a clock net under the same gate. Each candidate net
+  within 40 µm is judged at its sink nearest the register: hung directly, at
+  that sink's arrival plus 0.3 ps per µm, if that sink's slew is under 65 ps
+  at SS; or through a BUFx4 of its own beside the register, at that arrival
+  plus 30 ps and the same wire allowance. Both allowances are estimates, not
+  measured figures; the sign-off run below judges the result.
+* M5 is kept out over 0.5 µm inside each SRAM's pin edge
+  (``ECO_PIN_KEEPOUT``), so that a net reaching a cell beside the edge comes
+  down outside the SRAM.
+* The ECO's slew and capacitance repair keeps 5% of margin
+  (``ECO_SLEW_MARGIN``).
+
+First ECO (commit ``b2a4c9e``: the port step judged each net by its sinks'
+mean arrival and worst slew, no own buffers, no slew margin). It moved 6
+port registers, added 152 hold buffers and routed every net again to no
+violation in 38 minutes (95 in the third run). The whole sign-off run with
+drc::
+
+    FAIL  electrical   slew/func/SS: 2 pins over; worst _20505_/C 0.3211 ns (at most 0.32), _20460_/C 0.321 ns (at most 0.32)
+    OPEN  clocks       port_skew/func/SS/clk: 0.051678 ns (at most 0.04545), hash_at[283]_reg/CLK at 0.4472, mean 0.3955; 1 of 1298 port registers over
+    FAIL  routing      nothing fails under the pending row lisp_pipe:routing: remove the row
+    FAIL  lvs          nothing fails under the pending row lisp_pipe:lvs: remove the row
+
+``dip_at[151]_reg`` was inside the limit; ``hash_at[283]_reg`` had moved to
+another late leaf, since every net near it was late or, by its worst sink,
+over the slew bound (the leaf nearer the mean, ``clknet_leaf_48``, has one
+split branch at 117 ps).
+
+Second ECO (commit ``ca136d8``, the changes above). The port step, on the
+routed database's extraction (late arrival, SS, mean 415.6 ps)::
+
+    dip_at[151]_reg             498.2 ps  own buffer on clknet_3_0_0_u_carry_dip.clk, sink 38.4 um away at 388.9 ps
+    dip_at[372]_reg             464.6 ps  own buffer on clknet_3_2_0_u_carry_dip.clk, sink 2.2 um away at 406.7 ps
+    dip_at[574]_reg             464.8 ps  own buffer on clknet_3_2_0_u_carry_dip.clk, sink 3.0 um away at 404.7 ps
+    hash_at[283]_reg            486.7 ps  own buffer on clknet_3_7_0_u_carry_dip.clk, sink 7.2 um away at 419.8 ps
+    u_hdr_build.fixed_dport[0]  468.6 ps  directly on clknet_leaf_16_u_hdr_build.gclk, sink 22.0 um away at 408.3 ps
+    u_hdr_build.fixed_dport[2]  468.6 ps  directly on clknet_leaf_16_u_hdr_build.gclk, sink 22.3 um away at 408.3 ps
+
+It then repaired 8 cells for slew, added 169 hold buffers, and routed every
+net again to no violation after 64 iterations in 62 minutes (with the top's
+detailed route on the other cores). Its own extraction read +4.9 ps setup and
++4.2 ps hold. The whole sign-off run with drc on the final database::
+
+    SIGNOFF FAIL lisp_pipe (not signed off): 25 passed; failed: routing, lvs, clocks
+    FAIL  lvs          nothing fails under the pending row lisp_pipe:lvs: remove the row
+    FAIL  clocks       nothing fails under the pending row lisp_pipe:clocks: remove the row
+    FAIL  routing      nothing fails under the pending row lisp_pipe:routing: remove the row
+    figures: setup_slack_ns=0.006605 hold_slack_ns=0.004758 power_mw=66.675 cell_area_um2=3932.7
+
+Every check passes on the design; the three failures are pending rows with
+nothing under them, so the rows were removed and the run repeated with
+``--record`` (below). ``make lisp_pipe-sram_hold`` passes on the final
+database (2,398 inputs, worst 84.3 ps at the RLOC SRAM's ``ce_in``, 107.0 ps
+on the map-cache SRAM).
+
+.. image:: lisp_pipe_fourth_run.png
+   :alt: lisp_pipe after the fourth run's ECO, filled
+
+With the three rows removed, the whole sign-off run with drc and
+``--record``::
+
+    SIGNOFF PASS lisp_pipe: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Its figures are in runs/signoff.csv. The layout check ran on the 76 of 377
+windows that the deck drew, and every SRAM figure rests on the kit's
+typical-only SRAM views, so the timing figures are estimates.
+
+Known weaknesses of this run, listed:
+
+* The late leaves of ``u_carry_dip`` in the east half stand: their upper net
+  reaches its far leaf buffers at 150 ps of slew, which the tree stage does
+  not repair. Four port registers now take their own buffers on earlier nets
+  instead. The cause belongs to the tree stage (a repeater on long upper
+  clock nets), which needs a new tree and route.
+* The port step's allowances (0.3 ps per µm, 30 ps a buffer) were set from
+  no measurement; the routed result is what sign-off judged.
+* The tree stage's own port rounds still walk from the data ports only, so
+  they judge neither chain ends nor registers that sign-off counts and they do
+  not; the ECO's step counts as sign-off does.
