@@ -5,6 +5,7 @@
 #   3. endpoints whose hold slack is under ECO_HOLD_MARGIN (ps), or ECO_PARTITION_HOLD_MARGIN on a partition's pin, get
 #      a buffer in front of their pin, a round at a time, while the pin keeps ECO_SETUP_KEEP (ps) of setup slack
 #   4. nets named in the detailed router's violation report are routed again
+# and, where a level sets them, the steps of flow/eco_ports.tcl first
 read_db $::env(IN)
 if {![grt::have_routes]} {
   error "eco: $::env(IN) has no global routes"
@@ -67,6 +68,18 @@ set reroute {}
 
 global_route -start_incremental
 
+# 0. a partition's own edits (flow/eco_ports.tcl): port registers far from the port registers' mean clock arrival
+#    move to a nearer clock net, and each SRAM's pin edge gets a keep-out on the layer above its pins
+set port_buffers {}
+if {[info exists ::env(ECO_PORT_SKEW)] && $::env(ECO_PORT_SKEW) ne ""} {
+  source [file dirname [info script]]/eco_ports.tcl
+  set port_buffers [eco_port_skew $block $::env(ECO_PORT_SKEW) $::env(ECO_PORT_RADIUS)]
+}
+if {[info exists ::env(ECO_PIN_KEEPOUT)] && $::env(ECO_PIN_KEEPOUT) ne ""} {
+  source [file dirname [info script]]/eco_ports.tcl
+  eco_pin_keepout $block $::env(ECO_PIN_KEEPOUT_LAYER) $::env(ECO_PIN_KEEPOUT)
+}
+
 # 1. clock drivers
 # the next stronger cell of the same threshold voltage; a clock gate keeps its kind
 proc stronger {master} {
@@ -83,7 +96,8 @@ proc stronger {master} {
   }
   return ""
 }
-set resized {}
+# the port registers' own clock buffers are new cells, legalised with the resized ones
+set resized $port_buffers
 # times here are in the libraries' unit, ps
 set limit $::env(ECO_CLOCK_SLEW)
 foreach net [$block getNets] {
@@ -124,7 +138,9 @@ set masters {}
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
-repair_design
+# with ECO_SLEW_MARGIN percent of margin, since the route of every net and the hold buffers that follow move a slew by a
+# few picoseconds: the third closure run's fourth ECO left two pins 1.1 ps over the 320 ps limit at SS
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
 set repaired {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
