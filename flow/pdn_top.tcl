@@ -26,7 +26,11 @@ add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # partitions: their M5 supply pins join the M8 mesh through the same stacks
-define_pdn_grid -name partition -voltage_domains CORE -macro -cells lisp_pipe -halo {1.0 1.0 1.0 1.0}
+# a halo of 0.5 um: with 1.0 um, the first row of channel 1 lies 1.07 um above g_pipe[1]'s top edge, its M2 rail's
+# stacks to M5 reached into the halo, and pdngen removed all 66 of them (PDN-0195), so that row's VDD read a drop of
+# 50.7% in the sign-off run on the routed third pass (runs/lisp_engine_third_pass.rst); a scratch floorplan with
+# 0.5 um removes none between M2 and M5. The cells keep their 1 um placement halo (MACRO_HALO)
+define_pdn_grid -name partition -voltage_domains CORE -macro -cells lisp_pipe -halo {0.5 0.5 0.5 0.5}
 add_pdn_connect -grid partition -layers {M5 M8} -cut_pitch {0.34 0.08}
 
 pdngen
