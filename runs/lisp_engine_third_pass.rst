@@ -224,3 +224,128 @@ input ports that reach a partition pin through a port buffer and the top's
 wire, with the partition's own input path behind it; the per-class split of
 the first route was not taken. Hold reads -25.29 ps with the regular legs and
 -21.85 ps with the super-low ones, which the top's ECO stage is to repair.
+
+Routed on the third closure run's views
+---------------------------------------
+
+.. image:: lisp_engine_third_pass_routed.png
+   :alt: lisp_engine routed on the partition's third closure-run views
+
+The top was taken again from global placement on the partition's third
+closure-run views (commit ``ec8fc82``). Its floorplan database holds only the
+partition's abstract, which the third run did not change, so until that
+commit the stages after the floorplan did not stamp the partition's timing
+views and stood on the second run's timing; each stage that times the top
+now stamps the views of all three corners. Figures before sign-off rest on
+estimated parasitics; every figure rests on typical-only SRAM views, so all
+are estimates.
+
+* Tree: bands 1,094.3 to 1,117.8 ps, partition pins 710.3 to 730.2 ps, SRAM
+  lead 364.1 to 407.5 ps against 380 (placement parasitics, SS). After the
+  tree's repair: setup -266.5 ps with ``scan_en`` low (``scan_out[128]``, on
+  placement parasitics), hold -27.1 ps after 4,981 hold buffers.
+* Hold buffers by class at the tree stage (``scripts/hold_classes.tcl``):
+  5,223 in all (delay cells included); input ports 4,338 (``desc_data``
+  3,208, ``upd_data`` 746, ``scan_in`` 359, ``apb_wdata`` 23, ``scan_en`` 2),
+  scan hops 875, other 10. ``desc_data`` took 1,847 on the first closure
+  run's views and 3,208 on the third's; the views' hold requirement at the
+  partition's ``desc_data`` pins has not been compared yet.
+* Global route: no congestion report (no gcell over capacity); setup
+  -17.8 ps (TNS -997.1 ps) with ``scan_en`` low, hold -22.0 ps.
+* Detailed route: 16 iterations in 2 h 04 min at 14 threads (the partition's
+  ECO ran on 8 other threads for the first hour), 1 marker left (M6 spacing
+  of ``_01859_`` to VSS at 117.48, 1145.98 µm, north region).
+
+Sign-off run on the routed database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Final, views and GDS were built from the route's database without the ECO
+(``FINAL_IN`` set to ``5_route.odb``), and the whole sign-off run was made
+on it while the ECO ran::
+
+    OPEN  slack        setup/func/SS: -0.06462 ns, hdr_ready[7] to g_pipe[7].u_pipe/hdr_ready; 230 of 23283 endpoints miss
+                       output_setup/func/SS: -0.035772 ns, g_pipe[3].u_pipe/desc_ready to desc_ready[3]; 7 of 2673 endpoints miss
+                       hold/func/FF: -0.086733 ns, scan_in[30] to g_pipe[1].u_pipe/scan_in[14]; 1243 of 22955 endpoints miss
+    OPEN  electrical   slew/func/SS: 56 pins over; worst g_pipe[1].g_hop[0].u_slice.punt_data_out[38]_reg/D 0.4262 ns (at most 0.32)
+    OPEN  ir           drop/VDD: 50.732 % (at most 2), 355 mV at wire10298 (144.504, 983.07)
+    OPEN  clocks       port_skew/func/SS/clk: 0.050545 ns (at most 0.04545), bcast_data[498]_reg/CLK at 1.183, mean 1.234; 78 of 1357 port registers over
+    OPEN  routing      rules/Metal_Spacing/M6: 1: VSS and _01859_ at 117.480 1145.981 um
+    PASS  lvs, gatesim (the pending row has nothing under it), mutants, equiv, bench, coverage, crossings, power, sdc, constrained, exceptions
+
+Setup at SS by class (func mode, from the run's slack table):
+
+.. list-table::
+   :header-rows: 1
+
+   * - path class
+     - endpoints
+     - worst
+   * - ``hdr_ready`` to the partition pin
+     - 3
+     - -64.6 ps
+   * - ``scan_in`` to a partition's ``scan_in`` (func mode, behind the delay cells)
+     - 48
+     - -58.7 ps
+   * - ``pt_in`` to the first stage (input leg)
+     - 32
+     - -58.3 ps
+   * - first stage to ``pt_out`` stage (middle leg)
+     - 3
+     - -46.0 ps
+   * - core reset synchroniser to a channel reset stage
+     - 1
+     - -41.1 ps
+   * - partition ``desc_ready`` to its port (output)
+     - 7
+     - -35.8 ps
+   * - ``scan_in`` to punt FIFO entries
+     - 6
+     - -23.4 ps
+   * - ``punt_ready`` to ``punt_data`` registers
+     - 52
+     - -18.9 ps
+   * - ``desc_data`` to the partition pin
+     - 62
+     - -8.4 ps
+
+Hold at FF by class: ``scan_in`` to partition ``scan_in`` pins -86.7 ps (98),
+``hdr_ready`` to the partition pin -78.9 ps (7), ``desc_valid`` -52.0 ps (4),
+``desc_data`` -49.2 ps (888), ``pt_in`` to the first stage -36.8 ps (165),
+``upd_data`` to the broadcast registers -9.0 ps (63), the rest under 20 ps.
+
+Against the second pass (-307.1 ps setup on 555 endpoints, 13.57% drop, 114
+registers over the port skew limit), the pass-through misses by 58 ps on its
+input leg instead of 307 ps, and the drop meets 2.0% everywhere but one row.
+What the run shows:
+
+* Static drop. Every pin but one row's meets the limit: VDD at most 1.70%
+  (in ``g_pipe[4]``) and VSS 1.67% (in ``g_pipe[7]``) outside that row. The
+  382 pins over it all sit on row ``ROW_3637`` at y = 983.07 µm, the first row
+  of channel 1, 1.07 µm above ``g_pipe[1]``'s top edge. The floorplan's grid
+  log shows why: pdngen removed all 66 via stacks between that row's M2 rail
+  and the M5 straps (PDN-0195, "Removing 7 via(s) between M2 and M5 at (x,
+  983.0750 um) for VDD"), so the rail is fed only through its neighbours' ends.
+  No other row lost its stacks: the partition grid's 1 µm halo ends 0.075 µm
+  below this rail, and the stacks' enclosures reach into it. The halo is now
+  0.5 µm (``flow/pdn_top.tcl``); a scratch floorplan with it removes no stack
+  between M2 and M5, and shows two new groups of removed M5-to-M8 stacks on
+  VSS (25 at y = 853.166 µm and 40 at y = 993.150 µm, just above the bottom
+  edges of ``g_pipe[1]`` and ``g_pipe[0]``), of the kind that the grid already
+  had at y = 13.208 and 153.19 µm. No IR run has judged the new halo yet.
+* Setup is 47 ps worse on the routed database than at global route. The
+  classes are the port paths of the plan's legs and the input ports into
+  partition pins. The ``scan_in`` class fails setup at SS and hold at FF on
+  the same pins: the delay cells that hold needs at FF cost the setup that the
+  core period leaves at SS, since the kit's scan flop times ``SI`` without a
+  condition on ``SE`` and the path is timed in the main mode at 909 ps.
+* The port-register skew now comes from early ``bcast_data`` registers
+  (51 ps before the mean), not from the pass-through bands.
+* The 56 slew pins are the punt-data slices' inputs (0.43 ns on
+  ``punt_data_out``), as in the second pass.
+
+The ECO (``make lisp_engine-eco``, 14 threads) started on the same routed
+database: before its edits it read -68.7 ps setup and -85.7 ps hold on its
+own extraction; it repaired 82 cells for slew and added 3,175 hold buffers
+in five rounds, and left 1,416 endpoints under its margin, whose setup slack
+is under the 20 ps that it keeps (the ``scan_in`` and input-port classes
+above). It then routed all 66,546 nets again.

@@ -12,31 +12,35 @@ polices, queues and arbitrates.
 
 ![lisp_pipe on the frozen outline, routed and filled](runs/lisp_pipe_frozen_routed.png)
 
-The design is **not signed off**. The partition, at the outline that RTL
-freeze derives (281.2 x 130 um), is routed, filled, streamed to GDS and
-judged by a whole `signoff` run in its third closure run (commit `d6626f1`,
-runs/lisp_pipe_closure.rst, "Third run"): setup and hold are met at every
-corner in both modes, slew, DRC on the windows drawn, IR (0.77%), gate-level
-simulation, equivalence, mutants and coverage pass, and every SRAM input meets
-hold at FF with no hold buffer on its net. It stays open on 3 routing markers
-and one short in the pin column of one trie SRAM, and on port-register skew
-(67.0 ps against 45.45 on 2 of 1,298 registers). The top has been rebuilt to
+The design is **not signed off**: the partition is, the top is not. The
+partition `lisp_pipe`, at the outline that RTL freeze derives
+(281.2 x 130 um), is routed, filled, streamed to GDS and has **SIGNOFF PASS**
+from a whole `signoff` run with drc in its fourth closure run (commit
+`ca136d8`, an ECO on the third run's routed database, runs/lisp_pipe_closure.rst,
+"Fourth run"; figures in runs/signoff.csv): setup +6.6 ps and hold +4.8 ps at
+the worst corners in both modes, and every SRAM input meets hold at FF with no
+hold buffer on its net. Its timing figures rest on the kit's typical-only SRAM
+views and are estimates. The top has been rebuilt to
 the plan's revision (pass-through stages in channels 2 and 6, banded clock
 offsets, a new grid, delay cells on the partitions' scan inputs, chains in
 clock-leaf order, super-low-threshold repeaters on the pass-through's port
-legs) and taken to global route on the partition's second closure-run views
-without overflow: setup -15.6 ps, none on the pass-through, and hold
--21.9 ps on the estimate (runs/lisp_engine_third_pass.rst). Its detailed
-route, ECO and sign-off have not run in this pass; the top's last whole
-sign-off run is the second pass below (commits `3faea36` and `86679f2`), with
-setup -307.1 ps, hold -62.0 ps, a static drop of 13.6% on its earlier grid
-and 1,112 M6.W.2 markers.
+legs), routed on the partition's third closure-run views (commit `ec8fc82`)
+and judged by a whole `signoff` run on the route's database before its ECO
+(runs/lisp_engine_third_pass.rst, "Routed on the third closure run's views"):
+setup -64.6 ps at SS on 230 endpoints (-307.1 ps on 555 in the second pass),
+hold -86.7 ps at FF on 1,243 endpoints that the ECO is for, one route marker,
+LVS and gate-level simulation passing, and a static drop within 2.0% on every
+pin but one channel row (50.7%, its rail stacks removed in the partitions'
+grid halo, narrowed since). The top's ECO, its sign-off and a rebuild on the
+fourth closure run's views have not been run.
 The RTL is frozen at commit `81c17a8`.
 
 ## Targets and results
 
-Figures come from commit `d6626f1` (the partition's third closure run,
-runs/lisp_pipe_closure.rst, "Third run") and `d893cbd` (the top's third pass
+Figures come from commit `ca136d8` (the partition's fourth closure run and its
+recorded SIGNOFF PASS, runs/lisp_pipe_closure.rst, "Fourth run"), `d6626f1`
+(the partition's third closure run) where a row names it, `ec8fc82` (the top's third pass routed on the third
+closure run's views, runs/lisp_engine_third_pass.rst) where a row names it, and `d893cbd` (the top's third pass
 to global route with the port legs' repeaters, runs/lisp_engine_third_pass.rst)
 where a row names them, from `6405764` (the partition's second closure run) where a row names it, from commits `3faea36` and `86679f2` (the top's second pass on the routed partition's views, routed at
 the first, its GDS with the merge fixed, sign-off run with drc and flat timing at the second,
@@ -60,20 +64,20 @@ so all timing figures below are estimates.
 |---|---|---|---|
 | lookups per cycle per pipe | at least 0.999 | 1.0000 at both levels | bench `+test=workload` |
 | descriptor to header latency | at most 29 cycles | 27 at both levels | bench `+test=workload` |
-| `lisp_pipe` setup, routed, 5% OCV | no violation | met at every corner in both modes on the third closure run (+4.2 ps at SS); +14.2 ps on the second | runs/lisp_pipe_closure.rst |
-| `lisp_pipe` hold, routed | no violation | met at every corner in both modes on the third closure run (+7.3 ps at FF), after 143 ECO hold buffers | runs/lisp_pipe_closure.rst |
-| `lisp_pipe` clock-pin slew at TT | at most 60 ps | met on the second and third closure runs (42.4 ps, `d6626f1`); 60.44 ps on 1 pin in the routed pass | runs/lisp_pipe_closure.rst |
-| `lisp_pipe` port-register skew | at most 45 ps | 67.0 ps at SS on 2 of 1,298 port registers (`dip_at[151]_reg`), third closure run: **open** (81.7 ps on 20 in the second) | runs/lisp_pipe_closure.rst |
-| `lisp_pipe` detailed route | no violation | 3 markers and 1 short in the pin column of `g_level[5]`, third closure run: **open** (7 and 1 in the second) | runs/lisp_pipe_closure.rst |
-| `lisp_pipe` static IR drop | at most 1.0% | 0.77% (third closure run); 0.732% on VDD and 0.746% on VSS in the routed pass | runs/lisp_pipe_closure.rst |
-| `lisp_pipe` equivalence, gate-level sim, coverage, bench | pass | pass; coverage 100% of lines and branches | runs/lisp_pipe_outline.rst, "Routed pass" |
-| `lisp_pipe` LVS and routing rules | clean | pass (metal and vias traced to the cells' pins; the kit has no LVS deck) | runs/lisp_pipe_outline.rst, "Routed pass" |
-| `lisp_pipe` DRC | clean | passes on the 76 of 377 windows that the deck drew | runs/lisp_pipe_outline.rst, "Routed pass" |
+| `lisp_pipe` setup, routed, 5% OCV | no violation | met at every corner in both modes on the fourth closure run (+6.6 ps at SS, `scan_in[13]` to `dip_at[151]_reg/SI`); +4.2 ps on the third | runs/lisp_pipe_closure.rst |
+| `lisp_pipe` hold, routed | no violation | met at every corner in both modes on the fourth closure run (+4.8 ps at FF), after 169 ECO hold buffers | runs/lisp_pipe_closure.rst |
+| `lisp_pipe` clock-pin slew at TT | at most 60 ps | 47.5 ps on the fourth closure run (`ca136d8`); 42.4 ps on the third; 60.44 ps on 1 pin in the routed pass | runs/lisp_pipe_closure.rst |
+| `lisp_pipe` port-register skew | at most 45 ps | 33.4 ps at FF, 32.9 at TT, 31.9 at SS on the fourth closure run, 0 of 1,298 port registers over (67.0 ps on 2 in the third, 81.7 ps on 20 in the second) | runs/lisp_pipe_closure.rst |
+| `lisp_pipe` detailed route | no violation | none after the fourth closure run's ECO (3 markers and 1 short in the third, 7 and 1 in the second) | runs/lisp_pipe_closure.rst |
+| `lisp_pipe` static IR drop | at most 1.0% | 0.76% on VDD and 0.77% on VSS (fourth closure run) | runs/lisp_pipe_closure.rst |
+| `lisp_pipe` equivalence, gate-level sim, coverage, bench | pass | pass on the fourth closure run; coverage 100% of lines and branches; mutants 93.3% and 90% (control) | runs/lisp_pipe_closure.rst |
+| `lisp_pipe` LVS and routing rules | clean | pass on the fourth closure run (metal and vias traced to the cells' pins; the kit has no LVS deck) | runs/lisp_pipe_closure.rst |
+| `lisp_pipe` DRC | clean | passes on the 76 of 377 windows that the deck drew (fourth closure run) | runs/lisp_pipe_closure.rst |
 | `lisp_engine` setup at placement | about -45 ps | -296.8 ps on the placement estimate of the 1,167 um die (routed partition views); -230.3 ps on the 1,152 um die of the first pass; best -142.1 ps on the layer-aware global-route estimate (`81c17a8`): **open**, missed after three attempts (signoff/pending) | runs/lisp_engine_routed_views.rst, runs/lisp_engine_place_repair.rst |
-| `lisp_engine` clock tree | spine with a tap per channel | bands fed by a tree repeated at every band centre: bands 1,265.4 to 1,283.3 ps, partition pins 876.5 to 897.3 ps, lead 368.1 to 406.8 ps against 380 (SS, placement parasitics); first pass 1,375.9 to 1,396.0 ps | runs/lisp_engine_routed_views.rst |
-| `lisp_engine` after the tree's repair | no violation | setup -137.4 ps with `scan_en` low, hold -40.7 ps after 11,592 hold buffers (first pass -379.7 and -55.8 ps after 12,680): **open** | runs/lisp_engine_routed_views.rst |
-| `lisp_engine` at global route | no overflow, no violation | no gcell over capacity; setup -15.6 ps (input ports into partition pins, none on the pass-through) and hold -21.9 ps on the estimate, third pass with super-low port-leg repeaters (`d893cbd`, -23.0 ps with the regular ones); -67.6 ps in the second pass, -307.1 ps once routed: **open** | runs/lisp_engine_third_pass.rst |
-| SRAM input hold at FF without hold buffers | every input, no buffer on its net | all 2,398 inputs met with no hold buffer on their nets, worst 84.5 ps (RLOC SRAM `ce_in`), third closure run (117 behind hold buffers and 14.0 ps on the map-cache SRAM in the second) | runs/lisp_pipe_closure.rst |
+| `lisp_engine` clock tree | spine with a tap per channel | bands fed by a tree repeated at every band centre, channel 2 band late and channel 6 early: bands 1,094.3 to 1,117.8 ps, partition pins 710.3 to 730.2 ps, SRAM lead 364.1 to 407.5 ps against 380 (SS, placement parasitics, third pass on the third closure-run views, `ec8fc82`) | runs/lisp_engine_third_pass.rst |
+| `lisp_engine` after the tree's repair | no violation | setup -266.5 ps with `scan_en` low (`scan_out[128]`, placement parasitics), hold -27.1 ps after 4,981 hold buffers (third pass, `ec8fc82`; second pass -137.4 ps and 11,592 buffers): **open** | runs/lisp_engine_third_pass.rst |
+| `lisp_engine` at global route | no overflow, no violation | no gcell over capacity; setup -17.8 ps and hold -22.0 ps on the estimate (third pass on the third closure-run views, `ec8fc82`; -15.6 ps on the second closure-run views): **open** | runs/lisp_engine_third_pass.rst |
+| SRAM input hold at FF without hold buffers | every input, no buffer on its net | all 2,398 inputs met with no hold buffer on their nets, worst 84.3 ps (RLOC SRAM `ce_in`), fourth closure run (117 behind hold buffers and 14.0 ps on the map-cache SRAM in the second) | runs/lisp_pipe_closure.rst |
 | cells, partition | about 25,000 (estimate) | 18,036 standard cells at synthesis, 5,606 flops | signoff figures |
 | cells, top | about 18,000 (estimate) | 37,893 standard cells at synthesis on this machine's Yosys (38,520 before), review case R6 | flow/count_cells.py |
 | SRAM macros | 88 | 88 | synthesis |
@@ -86,10 +90,10 @@ so all timing figures below are estimates.
 | mutants | 85% of 30, 70% of 20 control | partition 28 of 30 and 18 of 20; top 29 of 30 and 20 of 20; top `--seed 2` 26 of 30 and 18 of 20 | runs/benches_mutants.rst |
 | coverage | 90% of lines and branches | partition 100% and 100% (routed pass); top 100% and 100% (commit `318d736`) | `signoff` coverage |
 | four-state reset | no control output unknown | none unknown, final netlists of both levels | scripts/run_four_state.sh |
-| static IR drop, top | 2.0% | 13.57% on VDD (middle of channel_1, whose rails reach M8 only at the die edges) and 8.19% on VSS, fed at the bump sites on the M9 straps 50 um apart on each rail: **open**; grid estimates near 2% with M8 every 8 to 10 um and grouped M9 straps | runs/lisp_engine_routed_views.rst, runs/lisp_engine_first_pass.rst |
-| top routed, DRC, LVS | clean | one M3 spacing marker after 17 detailed-route iterations, 0 opens and shorts (first pass: 50,030 shorts); LVS passes as traced; DRC on 702 of 3,510 windows: 1,112 markers of M6.W.2 (M6 vertical width), **open** | runs/lisp_engine_routed_views.rst |
-| `lisp_engine` setup and hold, routed | no violation | setup -307.1 ps at SS on 555 endpoints (the pass-through bus), -187.0 at TT, -115.2 at FF; hold -62.0 ps at FF on 1,054 endpoints (the partitions' `scan_in` pins): **open** (first pass -553.1 and -229.2 ps) | runs/lisp_engine_routed_views.rst |
-| flat timing, whole die | no violation | func SS setup -307.1 ps, hold -23.5 ps; func FF -115.2 and -67.0 ps; shift SS and FF hold -7.0 and -77.3 ps; SRAM input hold +9.4 ps (SS) and +47.5 ps (FF): **open** (first pass: setup -553.1 ps) | scripts/flat_timing.sh, runs/lisp_engine_routed_views.rst |
+| static IR drop, top | 2.0% | 50.73% on VDD on the 382 pins of one row (the first row of channel 1, whose rail stacks pdngen removed in the partition grid's halo); every other pin 1.70% on VDD and 1.67% on VSS, fed at the bump sites (third pass routed, `ec8fc82`; 13.57% on the second pass's grid): **open**, halo narrowed to 0.5 um after the run and not yet judged | runs/lisp_engine_third_pass.rst |
+| top routed, DRC, LVS | clean | one M6 spacing marker after 16 detailed-route iterations (third pass, `ec8fc82`); LVS passes as traced; DRC of the third pass not finished in this record (second pass: 1,112 markers of M6.W.2): **open** | runs/lisp_engine_third_pass.rst, runs/lisp_engine_routed_views.rst |
+| `lisp_engine` setup and hold, routed | no violation | on the route's database before the ECO (third pass, `ec8fc82`): setup -64.6 ps at SS on 230 endpoints (`hdr_ready` into partition pins; the pass-through's input leg -58.3 ps), hold -86.7 ps at FF on 1,243 endpoints (`scan_in` into partition `scan_in` pins): **open** (second pass -307.1 and -62.0 ps) | runs/lisp_engine_third_pass.rst |
+| flat timing, whole die | no violation | second pass: func SS setup -307.1 ps, hold -23.5 ps; func FF -115.2 and -67.0 ps; shift SS and FF hold -7.0 and -77.3 ps; SRAM input hold +9.4 ps (SS) and +47.5 ps (FF); not run on the third pass: **open** | scripts/flat_timing.sh, runs/lisp_engine_routed_views.rst |
 
 ## What is closed and what is open
 
@@ -122,15 +126,25 @@ port skew. The top's port legs have super-low-threshold repeaters after a
 comparison of seven cells on one hop (review case R11), and the top's second
 mutant draw catches 26 of 30.
 
-Open, each with its figure in `signoff/pending`: at the partition, the 3
-route markers and one short that the ECO's route leaves in one trie SRAM's
-pin column, and port-register skew on two registers; at the top, everything
-after its global route (detailed route, ECO, sign-off, flat timing,
-gate-level simulation, the flush of the final netlist), the input ports that
-reach partition pins through hold buffers (-15.6 ps at global route), its
-timing at placement, and the figures of its last sign-off run, which the
-third pass has not yet replaced. The top has not been rebuilt on the third
-closure run's partition views.
+Closed in the fourth closure run: the partition, with SIGNOFF PASS from a whole
+run with drc, recorded in runs/signoff.csv (the last route markers and short,
+by a keep-out on M5 inside each SRAM's pin edge, and the port-register skew,
+by an ECO step that judges the port registers as sign-off counts them). At
+the top, the gate-level simulation of the synthesised netlist and of the
+routed netlist before the ECO passes from every start (sign-off's gatesim),
+and a test in CI compares the generated cases with their generators.
+
+Open, each with its figure in `signoff/pending`: at the top, setup (-64.6 ps
+at SS: `hdr_ready` and `scan_in` into partition pins, the pass-through's
+input and middle legs), hold before the ECO (-86.7 ps at FF), one channel
+row's static drop, 56 slew pins, port-register skew (50.5 ps on 78
+registers), one route marker, DRC of this pass, its ECO and the sign-off on
+it, flat timing, the flush of the final netlist, its timing at placement,
+and the levels check, which needs the top rebuilt on the partition's signed-
+off views. The `scan_in` class fails setup at SS and hold at FF on the same
+pins, since the kit's scan flop times `SI` in the main mode at the core
+period; the top's `desc_data` hold buffers rose from 1,847 to 3,208 on the
+third closure run's views, unexplained so far.
 
 RTL freeze: the RTL is frozen at commit `81c17a8`, the last commit that
 changed `rtl/`. The routed partition after its ECO holds 3,889.0 um2 of
@@ -154,8 +168,7 @@ counts. The credit check's bound of eight edges for the credit return is the
 testbench's own, since the specification gives no cycle count, and a
 configuration write refused at a core reset is checked only on lookups
 accepted after that reset. `punt_valid` is not compared cycle by cycle at
-the top, and `upd_ready` only against the credit rule. No test compares the
-generated instance-table cases with their generator's output. The flow's single-corner stages (views, final report) read the
+the top, and `upd_ready` only against the credit rule. The flow's single-corner stages (views, final report) read the
 partition's SS view at every corner of the top, so the top's TT and FF
 reports from those stages carry the partition's SS delays; the top's sign-off
 reads the view of each corner.
