@@ -15,10 +15,11 @@ Open items, each with its figure and the run that measured it.
 Every timing figure below rests on the kit's typical-only SRAM views, and every
 figure of the top rests on the partition's timing views, so all of them are
 estimates. Figures are taken from the run records, which are cited by title.
-Those of the top come from the record "Top: second pass on the routed
-partition's views" unless a row names another. Those of the partition come
-from the record "Partition: the frozen outline and the clock tree", section
-"Routed pass".
+Those of the top come from the record "Top: third pass to global route",
+section "Routed on the third closure run's views", unless a row names
+another. Those of the partition come from the record "Partition: closure of
+the routed pass", section "Fourth run" (the partition's SIGNOFF PASS), unless
+a row names another.
 
 Views
 -----
@@ -116,7 +117,8 @@ insertion delay in the block's Liberty.
 
 The latencies below are late arrivals. The top's figures are those of its
 clock tree step at SS on placement parasitics. The partition's are measured on
-its extracted parasitics. Figures for TT and FF were not recorded by any run.
+its extracted parasitics by sign-off. Where a corner has no figure, no run
+recorded it.
 
 .. list-table::
    :header-rows: 1
@@ -128,20 +130,20 @@ its extracted parasitics. Figures for TT and FF were not recorded by any run.
      - FF
      - run
    * - ``clk`` port to the top's registers, mean of each band
-     - 1,265.4 to 1,283.3 ps
+     - 1,094.3 to 1,117.8 ps (channel 2 band late, channel 6 early)
      - not recorded
      - not recorded
-     - top, second pass
+     - top, third pass
    * - ``clk`` port to the ``clk`` pin of each partition, all eight
-     - 876.5 to 897.3 ps
+     - 710.3 to 730.2 ps
      - not recorded
      - not recorded
-     - top, second pass
+     - top, third pass
    * - top's registers behind the partition pins
-     - 368.1 to 406.8 ps, 380 ps asked for
+     - 364.1 to 407.5 ps, 380 ps asked for
      - not recorded
      - not recorded
-     - top, second pass
+     - top, third pass
    * - ``apb_clk`` port to its registers
      - mean 205.4 ps, 185.7 to 229.5 ps, corner not named
      - not recorded
@@ -151,19 +153,21 @@ its extracted parasitics. Figures for TT and FF were not recorded by any run.
      - mean 414.9 ps, 375.6 to 526.7 ps
      - not recorded
      - not recorded
-     - partition
+     - partition, routed pass
    * - partition ``clk`` pin to its port registers
-     - mean 385.8 ps
-     - not recorded
-     - not recorded
-     - partition
+     - mean 399.2 ps
+     - mean 303.2 ps
+     - mean 250.3 ps
+     - partition, fourth run
 
-"Top, second pass" is the record "Top: second pass on the routed partition's
-views", section "Clock tree and repair". "Top, ECO views" is the record "Top:
-rebuilt on the partition's ECO views, chains as stripes, global route", an
-earlier pass of the top. Every row of the top is the present figure and will
-change with the top's closure runs. The latency of each partition pin alone was
-not recorded for the second pass.
+"Top, third pass" is the record "Top: third pass to global route", section
+"Routed on the third closure run's views". "Top, ECO views" is the record
+"Top: rebuilt on the partition's ECO views, chains as stripes, global route",
+an earlier pass of the top. "Partition, routed pass" is the record
+"Partition: the frozen outline and the clock tree", section "Routed pass".
+Every row of the top is the present figure and will change with the top's
+closure runs; the top has not yet been rebuilt on the partition's fourth-run
+views.
 
 Port budgets
 ------------
@@ -222,12 +226,15 @@ The chip must drive every input through no more than the equivalent of
 ``BUFx4_ASAP7_75t_R`` and load each output with no more than 5 fF, or the
 budgets must be derived again. The minimum input and output delay is zero.
 
-The budgets are not yet met as a whole. In the second pass's sign-off run the
-port-register skew was 51.8 ps against 45.45 ps at SS on 114 port registers,
-and output hold at FF was met. That run does not list its port paths by
-interface, and its worst setup path lies between the two pass-through stages,
-not at a port. These results are the present figures and will change with the
-top's closure runs.
+The budgets are not yet met as a whole. In the third pass's sign-off run on
+its routed database before the ECO, the port-register skew was 50.5 ps against
+45.45 ps at SS on 78 of 1,357 port registers (early ``bcast_data``
+registers), setup missed at SS on input ports into partition pins
+(``hdr_ready`` -64.6 ps, ``desc_data`` -8.4 ps), on the pass-through's input
+leg (``pt_in`` -58.3 ps) and at the ``desc_ready`` outputs (-35.8 ps), and
+hold missed at FF on the input ports that reach partition pins before the
+ECO's hold buffers. These results are the present figures and will change with
+the top's closure runs.
 
 Resets and test mode
 --------------------
@@ -398,9 +405,13 @@ layout.
 Open items
 ----------
 
-The partition's whole sign-off run ended SIGNOFF OPEN, and the top's second
-pass failed or left open the checks below. Those of the ``signoff`` command
-stand in ``signoff/pending`` with their figures.
+The partition has SIGNOFF PASS from a whole run with drc (record "Partition:
+closure of the routed pass", section "Fourth run"). The top's third pass,
+judged by sign-off on its routed database before its ECO, failed or left open
+the checks below (record "Top: third pass to global route", section "Routed
+on the third closure run's views"), except where a row names the second
+pass. Those of the ``signoff`` command stand in ``signoff/pending`` with their
+figures.
 
 .. list-table::
    :header-rows: 1
@@ -410,65 +421,48 @@ stand in ``signoff/pending`` with their figures.
      - check
      - figure
      - limit
-   * - partition
-     - clock-pin slew at TT
-     - 60.44 ps on 1 of 5,606 pins
-     - 60 ps
-   * - partition
-     - port-register skew at SS
-     - 54.9 ps on 12 of 1,299 registers
-     - 45.45 ps
-   * - partition
-     - signal slew at SS
-     - 0.3498 ns on 9 pins
-     - 0.32 ns
-   * - partition
-     - SRAM clock lead at FF
-     - 28.1 ps (locator SRAM), 44.1 ps (RLOC SRAM)
-     - at least 50 ps
    * - top
      - setup
-     - -307.1 ps at SS on 555 endpoints, -115.2 ps at FF in flat timing
+     - -64.6 ps at SS on 230 endpoints (``hdr_ready`` and ``scan_in`` into
+       partition pins, the pass-through's input leg)
      - no violation
    * - top
-     - hold
-     - -62.0 ps at FF on 1,054 endpoints, the partitions' ``scan_in`` pins
+     - hold, before the ECO
+     - -86.7 ps at FF on 1,243 endpoints, the partitions' ``scan_in`` pins
      - no violation
    * - top
      - port-register skew at SS
-     - 51.8 ps on 114 registers
+     - 50.5 ps on 78 registers
      - 45.45 ps
    * - top
      - signal slew at SS
-     - 0.4345 ns on 82 pins
+     - 0.4262 ns on 56 pins
      - 0.32 ns
    * - top
      - static drop
-     - 13.57% on ``VDD``, 8.19% on ``VSS``
+     - 50.73% on ``VDD`` on one channel row; 1.70% and 1.67% elsewhere
      - 2.0%
    * - top
      - detailed route
-     - one M3 spacing marker
+     - one M6 spacing marker
      - none
    * - top
-     - DRC, 702 of 3,510 windows drawn
-     - 1,112 markers of M6.W.2
+     - DRC
+     - not finished for the third pass; 1,112 markers of M6.W.2 in the
+       second pass (702 of 3,510 windows drawn)
      - none
    * - top
-     - gate-level simulation
-     - open, the synthesised top failing from a random start (first pass)
-     - pass
-   * - top
-     - flat timing of the whole die
+     - flat timing of the whole die (second pass)
      - ``func`` hold -23.5 ps at SS and -67.0 ps at FF, ``shift`` hold
        -77.3 ps at FF
      - no violation
    * - top
-     - the partition's own run
-     - SIGNOFF OPEN
+     - levels: the top built on the partition's signed-off views
+     - the top stands on the third closure run's views; the fourth run's are
+       signed off
      - SIGNOFF PASS
 
 Some checks passed only in part. LVS traces the metal and vias to the cells'
 pins, since the kit has no LVS deck. DRC drew 76 of the partition's 377
-windows and 702 of the top's 3,510. The partition's chains were flushed on the
+windows, and 702 of the top's 3,510 in its second pass. The partition's chains were flushed on the
 netlist before its clock tree, and no ATPG has been run.
