@@ -270,7 +270,10 @@ on it while the ECO ran::
     OPEN  ir           drop/VDD: 50.732 % (at most 2), 355 mV at wire10298 (144.504, 983.07)
     OPEN  clocks       port_skew/func/SS/clk: 0.050545 ns (at most 0.04545), bcast_data[498]_reg/CLK at 1.183, mean 1.234; 78 of 1357 port registers over
     OPEN  routing      rules/Metal_Spacing/M6: 1: VSS and _01859_ at 117.480 1145.981 um
+    FAIL  drc          nothing fails under the pending row lisp_engine:drc: remove the row (702 of 3,510 windows drawn)
+    OPEN  levels       lisp_pipe: the partition run that the top's views come from (third closure run) says FAIL
     PASS  lvs, gatesim (the pending row has nothing under it), mutants, equiv, bench, coverage, crossings, power, sdc, constrained, exceptions
+    SIGNOFF FAIL lisp_engine (not signed off): 21 passed; failed: gatesim, drc; open: routing, ir, slack, clocks, electrical, levels, record
 
 Setup at SS by class (func mode, from the run's slack table):
 
@@ -342,6 +345,15 @@ What the run shows:
   (51 ps before the mean), not from the pass-through bands.
 * The 56 slew pins are the punt-data slices' inputs (0.43 ns on
   ``punt_data_out``), as in the second pass.
+* DRC passes on the 702 windows drawn: the 1,112 markers of M6.W.2 of the
+  second pass are gone with the 0.6 µm M8 straps of review case R12. The
+  run's 406,739 markers in 17 rules that stock blocks break too are not
+  judged; among them, read from the windows' reports, are 3,775 of M8.S.8
+  (1 µm spacing beside an M8 edge over 1 µm long: the mesh's VDD and VSS
+  straps stand 0.511 µm apart) and 1,113 of V7.M7.EN.1, which the new mesh
+  brings and the next grid should avoid even though the check does not judge
+  them. The drc and gatesim rows had nothing left under them and were
+  removed.
 
 The ECO (``make lisp_engine-eco``, 14 threads) started on the same routed
 database: before its edits it read -68.7 ps setup and -85.7 ps hold on its

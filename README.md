@@ -91,7 +91,7 @@ so all timing figures below are estimates.
 | coverage | 90% of lines and branches | partition 100% and 100% (routed pass); top 100% and 100% (commit `318d736`) | `signoff` coverage |
 | four-state reset | no control output unknown | none unknown, final netlists of both levels | scripts/run_four_state.sh |
 | static IR drop, top | 2.0% | 50.73% on VDD on the 382 pins of one row (the first row of channel 1, whose rail stacks pdngen removed in the partition grid's halo); every other pin 1.70% on VDD and 1.67% on VSS, fed at the bump sites (third pass routed, `ec8fc82`; 13.57% on the second pass's grid): **open**, halo narrowed to 0.5 um after the run and not yet judged | runs/lisp_engine_third_pass.rst |
-| top routed, DRC, LVS | clean | one M6 spacing marker after 16 detailed-route iterations (third pass, `ec8fc82`); LVS passes as traced; DRC of the third pass not finished in this record (second pass: 1,112 markers of M6.W.2): **open** | runs/lisp_engine_third_pass.rst, runs/lisp_engine_routed_views.rst |
+| top routed, DRC, LVS | clean | one M6 spacing marker after 16 detailed-route iterations (third pass, `ec8fc82`): **open**; LVS passes as traced; DRC passes on the 702 of 3,510 windows drawn (second pass: 1,112 markers of M6.W.2), with 3,775 unjudged M8.S.8 markers from the new mesh's 0.511 um strap spacing | runs/lisp_engine_third_pass.rst, runs/lisp_engine_routed_views.rst |
 | `lisp_engine` setup and hold, routed | no violation | on the route's database before the ECO (third pass, `ec8fc82`): setup -64.6 ps at SS on 230 endpoints (`hdr_ready` into partition pins; the pass-through's input leg -58.3 ps), hold -86.7 ps at FF on 1,243 endpoints (`scan_in` into partition `scan_in` pins): **open** (second pass -307.1 and -62.0 ps) | runs/lisp_engine_third_pass.rst |
 | flat timing, whole die | no violation | second pass: func SS setup -307.1 ps, hold -23.5 ps; func FF -115.2 and -67.0 ps; shift SS and FF hold -7.0 and -77.3 ps; SRAM input hold +9.4 ps (SS) and +47.5 ps (FF); not run on the third pass: **open** | scripts/flat_timing.sh, runs/lisp_engine_routed_views.rst |
 
@@ -126,11 +126,12 @@ port skew. The top's port legs have super-low-threshold repeaters after a
 comparison of seven cells on one hop (review case R11), and the top's second
 mutant draw catches 26 of 30.
 
-Closed in the fourth closure run: the partition, with SIGNOFF PASS from a whole
+Closed in the fourth closure run and the top's routed third pass: the partition, with SIGNOFF PASS from a whole
 run with drc, recorded in runs/signoff.csv (the last route markers and short,
 by a keep-out on M5 inside each SRAM's pin edge, and the port-register skew,
 by an ECO step that judges the port registers as sign-off counts them). At
-the top, the gate-level simulation of the synthesised netlist and of the
+the top, DRC on the windows drawn (the M6.W.2 markers are gone), the
+gate-level simulation of the synthesised netlist and of the
 routed netlist before the ECO passes from every start (sign-off's gatesim),
 and a test in CI compares the generated cases with their generators.
 
@@ -138,8 +139,7 @@ Open, each with its figure in `signoff/pending`: at the top, setup (-64.6 ps
 at SS: `hdr_ready` and `scan_in` into partition pins, the pass-through's
 input and middle legs), hold before the ECO (-86.7 ps at FF), one channel
 row's static drop, 56 slew pins, port-register skew (50.5 ps on 78
-registers), one route marker, DRC of this pass, its ECO and the sign-off on
-it, flat timing, the flush of the final netlist, its timing at placement,
+registers), one route marker, its ECO and the sign-off on it, flat timing, the flush of the final netlist, its timing at placement,
 and the levels check, which needs the top rebuilt on the partition's signed-
 off views. The `scan_in` class fails setup at SS and hold at FF on the same
 pins, since the kit's scan flop times `SI` in the main mode at the core
