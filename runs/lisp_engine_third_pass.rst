@@ -360,4 +360,69 @@ database: before its edits it read -68.7 ps setup and -85.7 ps hold on its
 own extraction; it repaired 82 cells for slew and added 3,175 hold buffers
 in five rounds, and left 1,416 endpoints under its margin, whose setup slack
 is under the 20 ps that it keeps (the ``scan_in`` and input-port classes
-above). It then routed all 66,546 nets again.
+above). It then routed all 66,546 nets again: the repair took 50 minutes and
+the route's first pass 20 more (32,706 violations, as the route stage's), with
+the sign-off run on eight of the cores. It was stopped in the route's second
+iteration (24,711 violations at 30%), 73 minutes in, to give the cores to the
+top's rebuild on the partition's signed-off views, since this database stands
+on views that are not signed off. The ECO's route was not judged; its run time
+to the end is not known.
+
+Rebuilt on the fourth closure run's views, to global route
+----------------------------------------------------------
+
+The partition's signed-off database and views (fourth closure run) were
+copied into this checkout's build, and the top was taken again from its
+floorplan (the partitions' grid halo now 0.5 µm, commit ``f6b8a0f``) to
+global route. Figures rest on estimated parasitics and typical-only SRAM
+views, so all are estimates.
+
+* Floorplan: pdngen removed no stack between M2 and M5 (415 removals, all
+  between M5 and M8, against 416 with the 1 µm halo, 66 of them the channel
+  row's M2-to-M5 stacks).
+* Tree: bands 1,094.3 to 1,117.8 ps, partition pins 710.6 to 730.5 ps, SRAM
+  lead 363.8 to 407.2 ps against 380. After the tree's repair: setup
+  -266.5 ps (placement parasitics), hold -26.2 ps after 5,018 hold buffers.
+* Hold buffers by class at the tree stage: 5,284 (input ports 4,401:
+  ``desc_data`` 3,255, ``upd_data`` 746, ``scan_in`` 375, ``apb_wdata`` 23,
+  ``scan_en`` 2; scan hops 873; other 10).
+* Global route: no congestion report (no gcell over capacity); setup
+  -33.5 ps (TNS -1,285.8 ps) with ``scan_en`` low, hold -21.8 ps.
+
+Setup at SS by class on the global-route estimate (a scratch session on the
+stage's database, SS view of the partition, ``scan_en`` low):
+
+.. list-table::
+   :header-rows: 1
+
+   * - path class
+     - endpoints
+     - worst
+   * - ``scan_in`` to a partition's ``scan_in``
+     - 58
+     - -33.5 ps
+   * - ``hdr_ready`` to the partition pin
+     - 8
+     - -16.2 ps
+   * - ``desc_data`` to the partition pin
+     - 95
+     - -14.4 ps
+   * - ``scan_in`` to top chain registers (counters, punt FIFO)
+     - 4
+     - -12.1 ps
+   * - ``upd_valid`` to the update credits
+     - 8
+     - -4.2 ps
+   * - ``punt_ready`` to ``punt_data`` registers
+     - 5
+     - -3.1 ps
+
+No pass-through path misses at this estimate. The ``scan_in`` class is
+15.7 ps worse than on the third closure run's views: the partition's worst
+setup path is now ``scan_in[13]`` to ``dip_at[151]_reg/SI`` (+6.6 ps in its
+own sign-off), the chain head whose clock the partition's ECO moved earlier to
+bring it inside the port-skew limit. The ``scan_in`` paths are timed in the
+main mode at the core period with a 455 ps input budget, although ``scan_en``
+is low there, because the kit's scan flop times ``SI`` without a condition;
+that class and its hold at FF are the first item of the next pass. The
+detailed route, ECO and sign-off of this database have not run.

@@ -82,3 +82,4 @@ lisp_pipe_closure_3,lisp_pipe,eco,4.2,0,7.3,0,3,36556,"commit d6626f1; feed repe
 lisp_engine_third_pass_sl,lisp_engine,global_route,-15.6,-716.3,-21.9,0,,339830.4,"commit d893cbd; super-low port-leg repeaters; estimates on the partition's second closure-run views; -23.0 ps before the swap"
 lisp_pipe_closure_4,lisp_pipe,eco,6.6,0,4.8,0,0,36556,"commit ca136d8; ECO on the third run's routed database: port registers judged as sign-off counts them, own clock buffers, M5 kept out inside SRAM pin edges, 5% slew margin; SIGNOFF PASS"
 lisp_engine_third_pass_routed,lisp_engine,route,-64.6,-2722,-86.7,0,1,339830.4,"commit ec8fc82; routed on the partition's third closure-run views, sign-off before the ECO: IR 50.7% on one channel row (1.70% elsewhere), port skew 50.5 ps on 78, 56 slew pins; lvs, gatesim pass"
+lisp_engine_fourth_views_grt,lisp_engine,global_route,-33.5,-1285.8,-21.8,0,,339830.4,"commit f6b8a0f; rebuilt on the partition's signed-off fourth closure-run views, grid halo 0.5 um; worst class scan_in to partition scan_in; no pass-through path failing"

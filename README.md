@@ -31,8 +31,11 @@ setup -64.6 ps at SS on 230 endpoints (-307.1 ps on 555 in the second pass),
 hold -86.7 ps at FF on 1,243 endpoints that the ECO is for, one route marker,
 LVS and gate-level simulation passing, and a static drop within 2.0% on every
 pin but one channel row (50.7%, its rail stacks removed in the partitions'
-grid halo, narrowed since). The top's ECO, its sign-off and a rebuild on the
-fourth closure run's views have not been run.
+grid halo, narrowed since). The top was then rebuilt on the partition's
+signed-off views with the narrower halo and taken to global route without
+overflow: setup -33.5 ps (`scan_in` into partition `scan_in` pins; no
+pass-through path failing) and hold -21.8 ps on the estimate. The top's ECO
+and its sign-off have not been run on either database.
 The RTL is frozen at commit `81c17a8`.
 
 ## Targets and results
@@ -76,7 +79,7 @@ so all timing figures below are estimates.
 | `lisp_engine` setup at placement | about -45 ps | -296.8 ps on the placement estimate of the 1,167 um die (routed partition views); -230.3 ps on the 1,152 um die of the first pass; best -142.1 ps on the layer-aware global-route estimate (`81c17a8`): **open**, missed after three attempts (signoff/pending) | runs/lisp_engine_routed_views.rst, runs/lisp_engine_place_repair.rst |
 | `lisp_engine` clock tree | spine with a tap per channel | bands fed by a tree repeated at every band centre, channel 2 band late and channel 6 early: bands 1,094.3 to 1,117.8 ps, partition pins 710.3 to 730.2 ps, SRAM lead 364.1 to 407.5 ps against 380 (SS, placement parasitics, third pass on the third closure-run views, `ec8fc82`) | runs/lisp_engine_third_pass.rst |
 | `lisp_engine` after the tree's repair | no violation | setup -266.5 ps with `scan_en` low (`scan_out[128]`, placement parasitics), hold -27.1 ps after 4,981 hold buffers (third pass, `ec8fc82`; second pass -137.4 ps and 11,592 buffers): **open** | runs/lisp_engine_third_pass.rst |
-| `lisp_engine` at global route | no overflow, no violation | no gcell over capacity; setup -17.8 ps and hold -22.0 ps on the estimate (third pass on the third closure-run views, `ec8fc82`; -15.6 ps on the second closure-run views): **open** | runs/lisp_engine_third_pass.rst |
+| `lisp_engine` at global route | no overflow, no violation | no gcell over capacity; setup -33.5 ps and hold -21.8 ps on the estimate on the partition's signed-off fourth closure-run views (`f6b8a0f`; worst class `scan_in` into partition `scan_in` pins), -17.8 ps on the third closure-run views (`ec8fc82`): **open** | runs/lisp_engine_third_pass.rst |
 | SRAM input hold at FF without hold buffers | every input, no buffer on its net | all 2,398 inputs met with no hold buffer on their nets, worst 84.3 ps (RLOC SRAM `ce_in`), fourth closure run (117 behind hold buffers and 14.0 ps on the map-cache SRAM in the second) | runs/lisp_pipe_closure.rst |
 | cells, partition | about 25,000 (estimate) | 18,036 standard cells at synthesis, 5,606 flops | signoff figures |
 | cells, top | about 18,000 (estimate) | 37,893 standard cells at synthesis on this machine's Yosys (38,520 before), review case R6 | flow/count_cells.py |
