@@ -377,9 +377,10 @@ floorplan (the partitions' grid halo now 0.5 µm, commit ``f6b8a0f``) to
 global route. Figures rest on estimated parasitics and typical-only SRAM
 views, so all are estimates.
 
-* Floorplan: pdngen removed no stack between M2 and M5 (415 removals, all
-  between M5 and M8, against 416 with the 1 µm halo, 66 of them the channel
-  row's M2-to-M5 stacks).
+* Floorplan: pdngen removed no stack between M2 and M5. It removed 415
+  stacks between M5 and M8, against 350 with the 1 µm halo (which also
+  removed the channel row's 66 stacks between M2 and M5); the 65 more lie on
+  VSS just above the bottom edges of ``g_pipe[1]`` and ``g_pipe[0]``.
 * Tree: bands 1,094.3 to 1,117.8 ps, partition pins 710.6 to 730.5 ps, SRAM
   lead 363.8 to 407.2 ps against 380. After the tree's repair: setup
   -266.5 ps (placement parasitics), hold -26.2 ps after 5,018 hold buffers.
