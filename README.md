@@ -35,7 +35,8 @@ grid halo, narrowed since). The top was then rebuilt on the partition's
 signed-off views with the narrower halo and taken to global route without
 overflow: setup -33.5 ps (`scan_in` into partition `scan_in` pins; no
 pass-through path failing) and hold -21.8 ps on the estimate. The top's ECO
-and its sign-off have not been run on either database.
+was started on the first database and stopped in its route for that rebuild,
+so neither database has been through the ECO or a sign-off after it.
 The RTL is frozen at commit `81c17a8`.
 
 ## Targets and results
@@ -43,7 +44,8 @@ The RTL is frozen at commit `81c17a8`.
 Figures come from commit `ca136d8` (the partition's fourth closure run and its
 recorded SIGNOFF PASS, runs/lisp_pipe_closure.rst, "Fourth run"), `d6626f1`
 (the partition's third closure run) where a row names it, `ec8fc82` (the top's third pass routed on the third
-closure run's views, runs/lisp_engine_third_pass.rst) where a row names it, and `d893cbd` (the top's third pass
+closure run's views, runs/lisp_engine_third_pass.rst) and `f6b8a0f` (the top rebuilt on the partition's signed-off views to
+global route, same record) where a row names them, and `d893cbd` (the top's third pass
 to global route with the port legs' repeaters, runs/lisp_engine_third_pass.rst)
 where a row names them, from `6405764` (the partition's second closure run) where a row names it, from commits `3faea36` and `86679f2` (the top's second pass on the routed partition's views, routed at
 the first, its GDS with the merge fixed, sign-off run with drc and flat timing at the second,
