@@ -292,10 +292,52 @@ the next routed top a third (runs/lisp_engine_fourth_views.rst).
        and clock at nominal give -5.7 ps, and with the 5% derates that flat
        timing applies +26.2 ps.
      - serious
-     - Open: the partition's port-path margin is to carry 5% of each port
-       path's internal delay and clock latency as well (about 30 to 35 ps
-       more), and flat timing stays the judge of the top's port paths.
+     - Open. A trial sized the port paths to 95 ps at SS in place of 60
+       (5% of each port path's internal delay and clock latency more): on
+       ``hdr_ready`` the per-bit gates' added load slowed the shared tree and
+       its worst path fell from +61.0 to +48.4 ps, and one scan input missed
+       hold by 0.7 ps at FF, so the fifth closure run's views stand
+       (runs/lisp_engine_sixth_views.rst). The shared tree has to be rebuilt
+       for the margin, not sized. Flat timing stays the judge of the top's
+       port paths.
      - Flat timing is part of the top's sign-off (scripts/flat_timing.sh).
+   * - T4
+     - The pass-through bits nearest the die's west edge miss setup on the
+       routed top by up to 65.3 ps on the input leg and 34.6 ps on the
+       middle leg, while the mean bit has +52.7 and +286.1 ps. Their
+       repeaters, put over a partition by the repair, were moved to the
+       partition's nearest edge, which for a bit within about 65 µm of the
+       west edge is the port-buffer strip, and the router took the hops on
+       M3 down the strip: 3 to 4 kΩ a hop against 1.9 kΩ on M7.
+     - serious
+     - A cell over a partition whose nets reach past the partition's north
+       or south edge moves to the nearer channel; the strip keeps the side
+       ports' buffers and delay cells (``flow/top_fences.tcl``). The port
+       legs' nets take a spacing rule like the spine's, since coupling is
+       72% of an M7 hop's capacitance (Specification, Pass-through legs).
+     - The top's next build (runs/lisp_engine_sixth_views.rst).
+   * - T5
+     - The core reset synchroniser in channel 2 reaches channel 6's reset
+       stage through the test-mode multiplexer, whose first gate the placer
+       put in the north region beside the ``test_mode`` and ``rst_n`` ports:
+       two of the path's seven hops run north and back, -46.7 ps at SS on
+       the routed top.
+     - serious
+     - Every gate between the synchroniser and the reset stages' inputs
+       whose loads all lie in that cone is homed in channel 2 with it
+       (``flow/top_floorplan.py``).
+     - The top's next build (runs/lisp_engine_sixth_views.rst).
+   * - T6
+     - The channel bands are set on placement parasitics, and on the routed
+       top they stand earlier against the north region, whose 7,097
+       registers set the mean, than set: channel 2 by 14.2 ps, channel 4 by
+       20.7 ps and channel 6 by 25.5 ps. The channel 2 band, planned 15 ps
+       late, stood at +0.2 ps, and the channel 6 band, planned 15 ps early,
+       at -34.6 ps.
+     - moderate
+     - The band offsets carry the measured shift: +29, +21 and +10 ps on the
+       placement estimate for channels 2, 4 and 6 (``flow/lisp_engine.mk``).
+     - The top's next build (runs/lisp_engine_sixth_views.rst).
 
 Second review
 -------------

@@ -95,8 +95,13 @@ Resets
 ------
 
 ``rst_n`` clears the core domain and ``apb_rst_n`` the APB domain. Each pin
-passes a two-flop synchroniser of its own domain in the north top region and is
-used synchronously from there. ASAP7 scan flops have no asynchronous clear, so
+passes a two-flop synchroniser of its own domain and is used synchronously from
+there. The APB domain's sits in the north top region. The core domain's sits in
+channel 2 with its test-mode multiplexer, every gate of it, since it drives the
+reset stages of channels 2, 4 and 6 and the north region in one cycle: from
+the north region it was 880 µm from channel 6, and with the multiplexer's first
+gate left north its output ran up and back before going south (design review
+case T5). ASAP7 scan flops have no asynchronous clear, so
 every flop is reset synchronously. Only control state is reset (valid bits, pointers, counters, state
 machines, the trie staging valid bit). Datapath registers, the held-data
 registers of both crossings and the pass-through flops have no reset.
@@ -511,7 +516,11 @@ on the views therefore reads each port arc short by 5% of the partition's
 internal path and clock latency behind that pin, about 30 to 35 ps on the
 west- and east-edge ports; flat timing applies the derates throughout and
 judges those paths. The port-path margin above does not yet include that
-share (design review case T3).
+share (design review case T3). Sizing alone cannot give it on ``hdr_ready``,
+which selects the next word of 640 registers, each through a gate of its own
+behind one shared tree: sized path by path to 95 ps in a trial, the gates'
+added load slowed the shared tree, and the worst path fell from +61.0 to
++48.4 ps (runs/lisp_engine_sixth_views.rst).
 
 SRAM margins
 ~~~~~~~~~~~~
@@ -827,6 +836,30 @@ used. The input leg then has about 13 ps, and the output leg still misses by
 about 14 ps at 137 ps a hop. The port-leg hops therefore need repeaters of at
 most about 125 ps per 140 µm, which the faster repeaters and the wider M7
 spacing of the port legs must give.
+
+Each hop's repeater stands in a channel. A repeater that the repair puts over
+a partition moves to the nearer channel whenever its nets reach past the
+partition's north or south edge; only cells whose nets stay beside the
+partition, such as the side ports' buffers and delay cells, go to the 5 µm
+port-buffer strip at its west or east edge. In the strip, the bits nearest
+the west edge were routed down on M3 at 3 to 4 kΩ a hop against 1.9 kΩ on M7
+and missed setup by up to 65 ps (design review case T4).
+
+On M7 a hop of about 138 µm has about 27 fF, of which about 19 fF couples to
+the wires on the next tracks. Every net of the two port legs is therefore
+routed under a non-default rule that leaves a free track on each side on M4
+to M7, as the spine's nets are: the two legs' 512 long hops take 1,024 of the
+4,550 M7 tracks across the 291.2 µm die at any one height instead of 512. The
+middle leg keeps minimum spacing, since its four hops have most of its
+152 ps to spare.
+
+The bands' offsets are set on the placement estimate of the tree, and the
+routed channel bands stand earlier against the north region, which holds
+most registers and so sets the mean, than that estimate: 14.2 ps in channel
+2, 20.7 ps in channel 4 and 25.5 ps in channel 6 on the top routed with the
+spine rule (design review case T6). The tree therefore sets channel 2 at
++29 ps, channel 4 at +21 ps and channel 6 at +10 ps on the estimate, so that
+the routed bands stand at X = 15 ps late and Y = 15 ps early.
 
 Clock trees
 -----------
@@ -1196,6 +1229,8 @@ Open points
 * The partition's port budgets do not carry the top's clock variation
   (Partition budgets); the margin for it comes from the partition's ECO, and
   its figures (60 ps of setup, 40 ps of hold kept) rest on the top's
-  global-route estimate until the top is signed off on those views.
+  global-route estimate and one routed top until the top is signed off on
+  those views; the views' missing derates (design review case T3) are not
+  covered yet.
 * The outline, the channel widths and the cell area are estimates until RTL
   freeze.

@@ -85,15 +85,19 @@ SPINE_SPACING = M1 0.018 M2 0.018 M3 0.018 M4 0.072 M5 0.072 M6 0.096 M7 0.096
 SPINE_TRUNK_OFFSET = 4
 # the channel 2 band (first pass-through stage) is clocked late and the channel 6 band (second stage) early, which
 # the middle leg's four hops can spare and the port legs need; with each band's own spread under 15 ps the port
-# registers stay inside the 45.45 ps skew limit (doc/spec.rst, "Pass-through legs")
-BAND_OFFSETS = channel_2 15 channel_6 -15
+# registers stay inside the 45.45 ps skew limit (doc/spec.rst, "Pass-through legs"). The bands are set on placement
+# parasitics, and on the routed top built on the fifth closure run's views the channel bands came out earlier against
+# the north region (whose 7,097 registers set the mean) than set: channel 2 by 14.2 ps, channel 4 by 20.7 ps, channel 6
+# by 25.5 ps, since the routed spine is faster than its estimate (runs/lisp_engine_sixth_views.rst). The offsets carry
+# that shift, so that the routed bands stand at +15, 0 and -15 ps.
+BAND_OFFSETS = channel_2 29 channel_4 21 channel_6 10
 # the partitions' scan inputs are port paths: delay cells in the port-buffer strip, to 20 ps of hold at FF, since flat
 # timing reads hold into a partition up to 15 ps worse than its views (review case R15); the hook puts them in ahead
 # of the general repair of the tree's stage
 # the top's chains are ordered by clock leaf there too, since 4,780 of its 8,736 hold buffers stood on scan hops
 # between leaves
 $(DIR)/4_cts.hash $(DIR)/4_cts.odb: private PLACE_HOOKS += flow/top_clock_estimate.tcl flow/top_scan_order.tcl \
-  flow/top_scan_delay.tcl flow/top_leg_repeaters.tcl
+  flow/top_scan_delay.tcl flow/top_legs.tcl flow/top_leg_repeaters.tcl
 # the port legs' repeaters: super-low threshold, 18 ps faster a hop than the repair's regular cells (review case R11)
 LEG_REPEATER_VT = SL
 SCAN_DELAY_CELL = BUFx2_ASAP7_75t_R
@@ -134,8 +138,12 @@ $(DIR)/5_1_grt.hash $(DIR)/5_1_grt.odb: private GRT_ARGS += -allow_congestion
 # each block of congestion iterations takes about 25 minutes at the top while that gcell stays over, and the incremental
 # route after the repair had not ended after 2 hours at 50 iterations without -allow_congestion (runs/lisp_engine_route.rst)
 GRT_INCREMENTAL_ARGS = -congestion_iterations 5 -allow_congestion
-# the tree's non-default rule comes off the top's short clock nets before global routing (flow/top_route_ndr.tcl)
-$(DIR)/5_1_grt.hash $(DIR)/5_1_grt.odb: private PLACE_HOOKS += flow/top_route_ndr.tcl
+# the tree's non-default rule comes off the top's short clock nets before global routing (flow/top_route_ndr.tcl),
+# and then the pass-through's port legs get a rule of their own (flow/top_leg_ndr.tcl)
+$(DIR)/5_1_grt.hash $(DIR)/5_1_grt.odb: private PLACE_HOOKS += flow/top_route_ndr.tcl flow/top_legs.tcl flow/top_leg_ndr.tcl
+$(DIR)/5_1_grt.hash $(DIR)/5_1_grt.odb: private GRT_VARS += LEG_SPACING
+# a free track on each side of each port-leg wire on M4 to M7, as on the spine
+LEG_SPACING = M1 0.018 M2 0.018 M3 0.018 M4 0.072 M5 0.072 M6 0.096 M7 0.096
 # the top's global route: ten congestion iterations and hold repair only (flow/top_global_route.tcl); with the
 # 291.2 um die the first route left 633 gcells of the north region over capacity (902 in all, x 160 to 260 um)
 GRT_TCL = flow/top_global_route.tcl

@@ -90,7 +90,40 @@ proc report_fences {} {
 # repair puts repeaters on long top wires over the partitions, where no row is, and hold buffers on their pins. each
 # moves straight to the nearest edge of its partition, 2 um into the channel or the port-buffer strip, so that
 # legalisation needs only a short search. moved only up or down, the hold buffers of the side pins crowded the ends
-# of the channels, and 43 of them found no site (DPL-0036).
+# of the channels, and 43 of them found no site (DPL-0036). A cell whose signal nets reach past the partition's north
+# or south edge lies on a wire along the die and goes to the nearer channel instead: in the strip, the pass-through's
+# repeaters of the 40 bits nearest the west edge took their 100 to 125 um hops on M3 beside the partitions, 3 to 4 kohm
+# a hop against 1.9 on M7, and those bits missed setup by up to 65 ps at SS on the routed top (runs/lisp_engine_sixth_views.rst).
+proc reaches_past {inst partition} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      if {[$other getInst] eq $inst} {
+        continue
+      }
+      set box [[$other getInst] getBBox]
+      if {[[[$other getInst] getMaster] isBlock]} {
+        set box [$other getBBox]
+      }
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {$y < [$partition yMin] || $y > [$partition yMax]} {
+        return 1
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {$y < [$partition yMin] || $y > [$partition yMax]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 proc move_off_partitions {} {
   set block [ord::get_db_block]
   set margin [ord::microns_to_dbu 2]
@@ -101,6 +134,7 @@ proc move_off_partitions {} {
     }
   }
   set moved 0
+  set along 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$inst getGroup] ne "NULL" || [$master isBlock] || [$master getType] ne "CORE" || ![$inst isPlaced]} {
@@ -117,12 +151,17 @@ proc move_off_partitions {} {
       set south [expr {$y - [$partition yMin]}]
       set west [expr {$x - [$partition xMin]}]
       set east [expr {[$partition xMax] - $x}]
-      set nearest [tcl::mathfunc::min $north $south $west $east]
-      if {$nearest == $west} {
+      set side [lindex [lsort -real -index 1 [list [list north $north] [list south $south] [list west $west] \
+        [list east $east]]] 0 0]
+      if {($side eq "west" || $side eq "east") && [reaches_past $inst $partition]} {
+        set side [expr {$north <= $south ? "north" : "south"}]
+        incr along
+      }
+      if {$side eq "west"} {
         $inst setLocation [expr {[$partition xMin] - $margin - [$master getWidth]}] [$box yMin]
-      } elseif {$nearest == $east} {
+      } elseif {$side eq "east"} {
         $inst setLocation [expr {[$partition xMax] + $margin}] [$box yMin]
-      } elseif {$nearest == $north} {
+      } elseif {$side eq "north"} {
         $inst setLocation [$box xMin] [expr {[$partition yMax] + $margin}]
       } else {
         $inst setLocation [$box xMin] [expr {[$partition yMin] - $margin - [$master getHeight]}]
@@ -131,5 +170,5 @@ proc move_off_partitions {} {
       break
     }
   }
-  puts "fences: $moved repeaters moved off the partitions"
+  puts "fences: $moved repeaters moved off the partitions, $along of them to a channel since their nets run past the partition"
 }

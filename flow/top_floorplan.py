@@ -307,14 +307,34 @@ def home_of_reset_stages(block, pipes, home):
 
     # the core reset synchroniser drives the four reset stages in one cycle; from the north region its register was
     # 880 um from channel 6 (-137 ps at placement), so it sits in channel 2, at most 560 um from any of them, with
-    # the test-mode multiplexer that drives the stages
+    # the test-mode multiplexer that drives the stages: every gate between the synchroniser and the stages' inputs
+    # whose loads all lie in that cone. With the multiplexer's last gate alone there, its first gate went to the north
+    # region beside the test_mode and rst_n ports, and the synchroniser's output ran up from channel 2 and back, two
+    # hops of the seven to channel 6 (-46.7 ps at SS on the routed top, runs/lisp_engine_sixth_views.rst)
     sync = [inst for inst in block.getInsts() if re.match(r"^\\?u_core_reset_sync[./]", inst.getName())]
     stage_inputs = {registers[channel][0]: block.findInst(registers[channel][0]).findITerm("D").getNet()
                     for channel in registers}
-    for net in stage_inputs.values():
+    # the gates that drive the stages' inputs go there whatever else they drive, as before; the gates behind them only
+    # if all their loads are in the cone
+    taken = {inst.getName() for inst in sync}
+    cone = []
+    frontier = [(net, True) for net in stage_inputs.values()]
+    while frontier:
+        net, first = frontier.pop()
         source = driver(net)
-        if source is not None and not is_register(source.getInst()) and source.getInst() not in sync:
-            sync.append(source.getInst())
+        if source is None:
+            continue
+        inst = source.getInst()
+        if is_register(inst) or inst.getMaster().isBlock() or inst.getName() in taken:
+            continue
+        loads = [iterm.getInst().getName() for out in output_nets(inst) for iterm in out.getITerms()
+                 if iterm.isInputSignal()]
+        if not first and any(load not in taken for load in loads):
+            continue
+        taken.add(inst.getName())
+        cone.append(inst)
+        frontier.extend((net, False) for net in input_nets(inst))
+    sync.extend(sorted(cone, key=lambda inst: inst.getName()))
     if len([inst for inst in sync if is_register(inst)]) != 2:
         raise SystemExit(f"floorplan: expected the core reset synchroniser's two registers, found "
                          f"{[inst.getName() for inst in sync]}")

@@ -5,33 +5,7 @@
 # was slower (76.6 ps) and BUFx12f gained 3.7 ps (runs/lisp_engine_third_pass.rst, "Port-leg repeaters"). the
 # buffers of both port legs take LEG_REPEATER_VT ahead of the general repair, which then sees the faster legs.
 
-# buffers from a port to the first register, forward from an input or backward from an output
-proc leg_buffers {bterm} {
-  set found {}
-  set net [$bterm getNet]
-  set forward [expr {[$bterm getIoType] eq "INPUT"}]
-  while {$net ne "NULL"} {
-    if {$forward} {
-      set loads [lmap iterm [$net getITerms] {if {![$iterm isInputSignal]} continue; set iterm}]
-      if {[llength $loads] != 1} {
-        break
-      }
-      set inst [[lindex $loads 0] getInst]
-    } else {
-      set driver [$net getFirstOutput]
-      if {$driver eq "NULL"} {
-        break
-      }
-      set inst [$driver getInst]
-    }
-    if {![string match BUF* [[$inst getMaster] getName]]} {
-      break
-    }
-    lappend found $inst
-    set net [[$inst findITerm [expr {$forward ? "Y" : "A"}]] getNet]
-  }
-  return $found
-}
+# leg_buffers comes from flow/top_legs.tcl, a hook of the same stage ahead of this one
 
 proc swap_leg_repeaters {} {
   set block [ord::get_db_block]
