@@ -312,9 +312,10 @@ the next routed top a third (runs/lisp_engine_fourth_views.rst).
      - serious
      - A cell over a partition whose nets reach past the partition's north
        or south edge moves to the nearer channel; the strip keeps the side
-       ports' buffers and delay cells (``flow/top_fences.tcl``). The port
-       legs' nets take a spacing rule like the spine's, since coupling is
-       72% of an M7 hop's capacitance (Specification, Pass-through legs).
+       ports' buffers and delay cells (``flow/top_fences.tcl``). A spacing
+       rule like the spine's on the legs' hops (coupling is 72% of an M7
+       hop's capacitance) overflowed the global route and is not used
+       (Specification, Pass-through legs).
      - The top's next build (runs/lisp_engine_sixth_views.rst).
    * - T5
      - The core reset synchroniser in channel 2 reaches channel 6's reset

@@ -846,12 +846,10 @@ the west edge were routed down on M3 at 3 to 4 kΩ a hop against 1.9 kΩ on M7
 and missed setup by up to 65 ps (design review case T4).
 
 On M7 a hop of about 138 µm has about 27 fF, of which about 19 fF couples to
-the wires on the next tracks. Every net of the two port legs is therefore
-routed under a non-default rule that leaves a free track on each side on M4
-to M7, as the spine's nets are: the two legs' 512 long hops take 1,024 of the
-4,550 M7 tracks across the 291.2 µm die at any one height instead of 512. The
-middle leg keeps minimum spacing, since its four hops have most of its
-152 ps to spare.
+the wires on the next tracks. A non-default rule with a free track on each
+side of the port legs' long hops, as on the spine, was tried: the first
+global route with it ran out of room and took the rule off hop nets and off
+the clock trunk one at a time (GRT-0273), so the legs keep minimum spacing.
 
 The bands' offsets are set on the placement estimate of the tree, and the
 routed channel bands stand earlier against the north region, which holds

@@ -138,12 +138,8 @@ $(DIR)/5_1_grt.hash $(DIR)/5_1_grt.odb: private GRT_ARGS += -allow_congestion
 # each block of congestion iterations takes about 25 minutes at the top while that gcell stays over, and the incremental
 # route after the repair had not ended after 2 hours at 50 iterations without -allow_congestion (runs/lisp_engine_route.rst)
 GRT_INCREMENTAL_ARGS = -congestion_iterations 5 -allow_congestion
-# the tree's non-default rule comes off the top's short clock nets before global routing (flow/top_route_ndr.tcl),
-# and then the pass-through's port legs get a rule of their own (flow/top_leg_ndr.tcl)
-$(DIR)/5_1_grt.hash $(DIR)/5_1_grt.odb: private PLACE_HOOKS += flow/top_route_ndr.tcl flow/top_legs.tcl flow/top_leg_ndr.tcl
-$(DIR)/5_1_grt.hash $(DIR)/5_1_grt.odb: private GRT_VARS += LEG_SPACING
-# a free track on each side of each port-leg wire on M4 to M7, as on the spine
-LEG_SPACING = M1 0.018 M2 0.018 M3 0.018 M4 0.072 M5 0.072 M6 0.096 M7 0.096
+# the tree's non-default rule comes off the top's short clock nets before global routing (flow/top_route_ndr.tcl)
+$(DIR)/5_1_grt.hash $(DIR)/5_1_grt.odb: private PLACE_HOOKS += flow/top_route_ndr.tcl
 # the top's global route: ten congestion iterations and hold repair only (flow/top_global_route.tcl); with the
 # 291.2 um die the first route left 633 gcells of the north region over capacity (902 in all, x 160 to 260 um)
 GRT_TCL = flow/top_global_route.tcl

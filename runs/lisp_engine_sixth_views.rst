@@ -115,10 +115,12 @@ nets reach past the partition's north or south edge goes to the nearer
 channel; the strip stays for the side ports' buffers and delay cells.
 
 On M7, coupling is 72% of a hop's capacitance (19.2 of 26.7 fF on bit 243),
-as on the spine before its rule (case T1). The port legs, which have the
-least margin, get a non-default rule with a free track on each side on M4 to
-M7 (``flow/top_leg_ndr.tcl``, 1,024 tracks of M7's 4,550 for the two legs'
-long hops in place of 512).
+as on the spine before its rule (case T1). A non-default rule with a free
+track on each side on M4 to M7 was put on the port legs' nets for the next
+build's global route: on every leg net (4,096 nets), the router had taken it
+off three hop nets and off the clock trunk's ``clock_trunk_1_net`` one at a
+time after about 12 minutes (GRT-0273, congestion), so that route was
+stopped, and the legs keep minimum spacing.
 
 The reset stage path
 --------------------
@@ -264,4 +266,9 @@ The next build of the top
 
 In a checkout of its own, the top is taken again from its floorplan on the
 fifth closure run's views with the fixes of cases T4, T5 and T6 (commit
-named in runs/runs.csv).
+named in runs/runs.csv). Floorplan: the core reset synchroniser's cone is 4
+cells (3 before). Placement: 7,303 repeaters moved off the partitions, 496 of
+them to a channel since their nets run past the partition. Tree: bands at
+1,106.0 (north), 1,141.6 (channel 2), 1,127.6 (channel 4) and 1,120.5 ps
+(channel 6) on the placement estimate, against offsets of +29, +21 and
++10 ps.
