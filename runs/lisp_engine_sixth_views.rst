@@ -195,6 +195,54 @@ worst are port paths into the partitions where setup and hold are both short:
 hold -11.2 ps with setup -6.4 ps. Those ports take more setup margin inside
 the partition (the trial below).
 
+The route of every net took 1 h 58 min at 14 threads and left one marker, an
+M6 spacing between ``_30042_`` and VSS at (108.81, 1148.77) µm: the signal
+wire passes 0.033 µm above the M6 pad of the grid's via stack where the
+north region's M5 strap at x = 108.78 µm meets the M8 strap at y = 1148.2 to
+1148.8 µm, the same spot as the two M6 markers of the route before. The
+ECO's own figures after the route, worst over the three corners: setup
+-128.0 ps (TNS -2,408.8 ps), hold -24.6 ps. No sign-off run was made on it,
+since the next build replaces it. Classes from scratch sessions on that
+database (SS for setup, FF for hold):
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - setup at SS
+     - hold at FF
+   * - ``scan_in`` to a policer's chain head
+     - -128.0 ps, 2
+     -
+   * - ``pt_in`` to the first pass-through stage
+     - -78.9 ps, 53
+     -
+   * - core reset synchroniser to a channel's reset stage
+     - -45.5 ps, 1
+     -
+   * - ``desc_valid`` to the partition pin
+     - -28.8 ps, 3
+     -
+   * - ``hdr_ready`` to the partition pin
+     - -22.9 ps, 4
+     - -25.7 ps, 4
+   * - ``scan_in`` to a partition's ``scan_in``
+     - -14.3 ps, 46
+     - -19.9 ps, 16
+   * - ``desc_data`` to the partition pins
+     - -9.3 ps, 133
+     -
+
+``scan_in[128]``'s port stands at x = 226 µm on the north edge and its
+chain's first flop at (34, 1164) µm: the port buffer drives 192 µm of wire
+(99 ps), and the five hold buffers that the ECO put beside the flop, at the
+far end of that wire, take 193 ps between them, the first alone 88.5 ps on
+the wire's slow edge. The top's scan ports 128 to 151 stand together at
+x = 226 to 255 µm, while their chains' stripes run from the west edge to the
+east edge, so most chains start far from their ports (23.5 to 201.1 µm,
+read from the tree stage's database). Not fixed in this build: the scan
+ports are to be placed over their stripes.
+
 A partition trial for the views' missing derates
 ------------------------------------------------
 
@@ -272,3 +320,35 @@ them to a channel since their nets run past the partition. Tree: bands at
 1,106.0 (north), 1,141.6 (channel 2), 1,127.6 (channel 4) and 1,120.5 ps
 (channel 6) on the placement estimate, against offsets of +29, +21 and
 +10 ps.
+
+Global route (``make lisp_engine-global_route``, 7 threads): setup -13.6 ps
+(TNS -602.9 ps) with ``scan_en`` low and hold -37.4 ps, worst over the
+loaded corners, by the stage's own report. Classes, one corner each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - setup at SS
+     - hold at FF
+   * - ``scan_in`` to a partition's ``scan_in``
+     - -13.6 ps, 39
+     - -14.4 ps, 13
+   * - ``desc_data`` to the partition pins
+     - -10.3 ps, 49
+     -
+   * - ``scan_in`` to a punt FIFO's chain head
+     - -8.3 ps, 3
+     -
+   * - ``hdr_ready`` to the partition pin
+     - -4.4 ps, 4
+     - -14.5 ps, 4
+   * - ``pt_in`` to the first pass-through stage
+     -
+     - -18.7 ps, 496
+
+No pass-through or reset path misses setup on the estimate. Hold on the input
+leg is 14.7 ps worse than on the fifth-view estimate, as the channel 2 band
+now stands later on the estimate by its new offset; the routed band is
+expected about 14 ps earlier (case T6), and the ECO repairs the rest.
+

@@ -86,3 +86,7 @@ lisp_engine_fourth_views_grt,lisp_engine,global_route,-33.5,-1285.8,-21.8,0,,339
 lisp_pipe_closure_5,lisp_pipe,eco,40.8,0,5.8,0,0,36556,"commit 7c10708; fourth run's ECO with the port-path steps (three of scan_in[13]'s hold buffers off, 24 cells sized to 60 ps at SS); SIGNOFF PASS"
 lisp_engine_spine_rule_routed,lisp_engine,route,-53.2,-733.8,-34.6,0,1,339830.4,"commit 7c10708; spine under a spacing rule, fourth closure-run views, sign-off before the ECO: IR within 2.0%, port skew 46.2 ps on 12, 54 slew pins, 1 M2 short; levels, drc pass"
 lisp_engine_fifth_views_grt,lisp_engine,global_route,-17.3,,-25.1,0,,339830.4,"commit 7c10708; rebuilt on the partition's fifth closure-run views with the spine rule; worst class scan_in into partition scan_in pins"
+lisp_engine_fifth_views_routed,lisp_engine,route,-65.3,-1220.9,-35.4,0,3,339830.4,"commit 7c10708; routed on the partition's fifth closure-run views with the spine rule (16 iterations, 2 h 11 min, 14 threads); the ECO stage's extraction before its edits, worst over SS TT FF; worst class pt_in, whose west-edge bits took M3 hops in the side strip (review case T4)"
+lisp_engine_fifth_views_eco,lisp_engine,eco,-128.0,-2408.8,-24.6,0,1,339830.4,"commit a7402ac; 1,208 hold buffers, 85 repair cells, every net routed again (1 h 58 min, 14 threads), 1 M6 spacing marker; the ECO's own figures, no sign-off run; worst scan_in[128] to a policer chain head behind five ECO hold buffers at the far end of a 192 um port wire"
+lisp_pipe_margin_trial,lisp_pipe,eco,42.0,0,-0.7,0,0,36556,"port-path margin 95 ps by sizing, not taken (flow changes not kept); whole sign-off with drc: SIGNOFF FAIL on hold at FF (scan_in[15], -0.73 ps); hdr_ready setup +48.4 ps against +61.0 in the fifth run"
+lisp_engine_t4_grt,lisp_engine,global_route,-13.6,-602.9,-37.4,0,,339830.4,"commit d7ee7a7; fifth closure-run views, repeaters kept off the side strips (T4), reset multiplexer homed whole (T5), band offsets 29/21/10 (T6); worst class scan_in into partition scan_in pins; hold worst pt_in at FF -18.7 ps on 496 (one corner loaded)"

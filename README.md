@@ -41,15 +41,30 @@ the spine rule on the fourth closure run's views and routed (commit
 -53.2 ps at SS on 57 endpoints (the pass-through's input leg), hold -34.6 ps
 at FF on 47, port skew 46.2 ps on 12 registers against 45.45, 54 slew pins,
 one route short, and a static drop within 2.0% on every pin
-(runs/lisp_engine_fourth_views.rst). The top was then taken again on the
-fifth closure run's views to global route (setup -17.3 ps and hold -25.1 ps
-on the estimate) and its detailed route started; its ECO and sign-off have
-not run.
+(runs/lisp_engine_fourth_views.rst). Taken again on the fifth closure run's
+views and routed, the top read setup -65.3 ps and hold -35.4 ps before its
+ECO (against -17.3 and -25.1 ps at global route), and its ECO (1,208 hold
+buffers, every net routed again) left setup at -128.0 ps and hold at
+-24.6 ps by its own figures (runs/lisp_engine_sixth_views.rst). Reading that
+route gave three more causes, now fixed in the flow (commit `d7ee7a7`):
+the pass-through bits nearest the west edge had their repeaters in the side
+strip and their hops on M3 (review case T4), the core reset's test-mode
+multiplexer had a gate left in the north region, so the reset ran north and
+back (T5), and the channel bands stand earlier against the north region on
+the route than on the estimate that sets them (T6). A trial to give the
+partition's port paths the views' missing derates by sizing (T3) made
+`hdr_ready` worse and was not taken. The top rebuilt with the three fixes on
+the fifth closure run's views reached global route with setup -13.6 ps and
+hold -37.4 ps on the estimate, no pass-through or reset path failing, and
+its detailed route was started; its ECO and sign-off have not run.
 The RTL is frozen at commit `81c17a8`.
 
 ## Targets and results
 
-Figures come from commit `7c10708` (the partition's fifth closure run and its
+Figures come from commit `d7ee7a7` where a row names it (the top's route on
+the fifth closure run's views read before and after its ECO, and the top
+rebuilt with review cases T4 to T6 to global route,
+runs/lisp_engine_sixth_views.rst), from commit `7c10708` (the partition's fifth closure run and its
 recorded SIGNOFF PASS, runs/lisp_pipe_closure.rst, "Fifth run"; the top
 rebuilt with the spine rule on the fourth closure run's views, routed and
 judged by a whole sign-off run before its ECO, and taken to global route on
@@ -93,7 +108,7 @@ so all timing figures below are estimates.
 | `lisp_engine` setup at placement | about -45 ps | -296.8 ps on the placement estimate of the 1,167 um die (routed partition views); -230.3 ps on the 1,152 um die of the first pass; best -142.1 ps on the layer-aware global-route estimate (`81c17a8`): **open**, missed after three attempts (signoff/pending) | runs/lisp_engine_routed_views.rst, runs/lisp_engine_place_repair.rst |
 | `lisp_engine` clock tree | spine with a tap per channel | bands fed by a tree repeated at every band centre, channel 2 band late and channel 6 early, the spine under a spacing rule with its trunk 4 um from its branches: bands 1,091.8 to 1,115.3 ps, partition pins 708.2 to 728.1 ps at SS on placement parasitics; routed, the spine reads 29 ps faster than its estimate and the partition pins spread 49 ps (194 ps slower and 111 ps without the rule, third pass) (`7c10708`) | runs/lisp_engine_fourth_views.rst |
 | `lisp_engine` after the tree's repair | no violation | setup -266.5 ps with `scan_en` low (placement parasitics), hold -23.3 ps after 4,993 hold buffers on the fourth closure run's views, -25.5 ps after 4,971 on the fifth's (`7c10708`; second pass -137.4 ps and 11,592 buffers): **open** | runs/lisp_engine_fourth_views.rst |
-| `lisp_engine` at global route | no overflow, no violation | no gcell over capacity; setup -17.3 ps and hold -25.1 ps on the estimate on the partition's fifth closure-run views (worst class `scan_in` into partition `scan_in` pins), -33.5 ps and -21.7 ps on the fourth's (`7c10708`): **open** | runs/lisp_engine_fourth_views.rst |
+| `lisp_engine` at global route | no overflow, no violation | setup -13.6 ps and hold -37.4 ps on the estimate with review cases T4 to T6 fixed, fifth closure-run views (`d7ee7a7`; worst setup class `scan_in` into partition `scan_in` pins, worst hold `pt_in` at FF -18.7 ps on 496); -17.3 ps and -25.1 ps before those fixes, with no gcell over capacity (`7c10708`): **open** | runs/lisp_engine_sixth_views.rst, runs/lisp_engine_fourth_views.rst |
 | SRAM input hold at FF without hold buffers | every input, no buffer on its net | all 2,398 inputs met with no hold buffer on their nets, worst 84.0 ps (RLOC SRAM `ce_in`), fifth closure run (84.3 ps in the fourth; 117 behind hold buffers in the second) | runs/lisp_pipe_closure.rst |
 | cells, partition | about 25,000 (estimate) | 18,036 standard cells at synthesis, 5,606 flops | signoff figures |
 | cells, top | about 18,000 (estimate) | 37,893 standard cells at synthesis on this machine's Yosys (38,520 before), review case R6 | flow/count_cells.py |
@@ -109,7 +124,7 @@ so all timing figures below are estimates.
 | four-state reset | no control output unknown | none unknown, final netlists of both levels | scripts/run_four_state.sh |
 | static IR drop, top | 2.0% | within 2.0% on every pin, fed at the bump sites, with the partition grid's halo at 0.5 um (routed with the spine rule, `7c10708`; 50.73% on one channel row with the 1 um halo, third pass; 13.57% on the second pass's grid) | runs/lisp_engine_fourth_views.rst |
 | top routed, DRC, LVS | clean | one M2 short (`_27662_` to `_29463_`, north region) after 16 detailed-route iterations, so LVS fails on it; every other LVS item passes; DRC passes on the 702 of 3,510 windows drawn (`7c10708`; second pass: 1,112 markers of M6.W.2), with M8.S.8 markers from the mesh's 0.511 um strap spacing among the unjudged ones (third pass): **open** | runs/lisp_engine_fourth_views.rst, runs/lisp_engine_third_pass.rst |
-| `lisp_engine` setup and hold, routed | no violation | on the route's database before the ECO, fourth closure run's views with the spine rule (`7c10708`): setup -53.2 ps at SS on 57 endpoints (`pt_in` into the first pass-through stage; `scan_in` into partition pins -39.2 ps), output setup -6.0 ps on 3 (`desc_ready`), hold -34.6 ps at FF on 47 endpoints (`scan_in` into the top's chain heads): **open** (third pass -64.6 ps on 230 and -86.7 ps on 1,243) | runs/lisp_engine_fourth_views.rst |
+| `lisp_engine` setup and hold, routed | no violation | on the fifth closure run's views, by the ECO stage's own figures (`d7ee7a7`, no sign-off run): setup -65.3 ps and hold -35.4 ps before the ECO (`pt_in`'s west-edge bits -65.3 ps, review case T4; the core reset -46.7 ps, T5), setup -128.0 ps and hold -24.6 ps after it (`scan_in[128]` into a policer's chain head behind five ECO hold buffers at the end of a 192 um port wire); on the route's database before the ECO, fourth closure run's views with the spine rule (`7c10708`): setup -53.2 ps at SS on 57 endpoints (`pt_in` into the first pass-through stage; `scan_in` into partition pins -39.2 ps), output setup -6.0 ps on 3 (`desc_ready`), hold -34.6 ps at FF on 47 endpoints (`scan_in` into the top's chain heads): **open** (third pass -64.6 ps on 230 and -86.7 ps on 1,243) | runs/lisp_engine_fourth_views.rst |
 | flat timing, whole die | no violation | on the routed top with the spine rule before its ECO, with the partition's fourth-run netlist (`7c10708`): func SS setup -69.7 ps (TNS -23,679.7 ps; `scan_in[125]` into `g_pipe[7]`'s chain head, `desc_valid` into `s0_valid_reg` -54.0 ps), hold -33.1 ps; func FF setup +41.6 ps, hold -26.2 ps; shift hold -44.8 ps (SS) and -43.6 ps (FF); SRAM input hold +18.5 ps (SS) and +59.9 ps (FF): **open** (second pass: func SS setup -307.1 ps) | scripts/flat_timing.sh, runs/lisp_engine_fourth_views.rst |
 
 ## What is closed and what is open
@@ -158,6 +173,11 @@ top's clock variation takes (review case T2); at the top, the spine's
 coupling (review case T1) is gone from the routed clock, the static drop
 meets 2.0% on every pin, and hold before the ECO is down to 47 endpoints.
 
+Found and fixed in the flow in this pass (review cases T4 to T6, not yet
+routed): repeaters of the pass-through's west-edge bits kept out of the side
+strips, the core reset's multiplexer homed whole with its synchroniser, and
+band offsets that carry the routed shift against the north region.
+
 Open, each with its figure in `signoff/pending`: at the top, setup (-53.2 ps
 at SS on the pass-through's input leg, `scan_in` and `hdr_ready` into
 partition pins, the core reset to a channel register, a crossing's held
@@ -165,13 +185,19 @@ data), hold before the ECO (-34.6 ps at FF on the top's own scan-chain heads
 and partition pins), 54 slew pins, port-register skew (46.2 ps on 12
 registers), one route short (and so LVS), its ECO and the sign-off on it,
 flat timing, the flush of the final netlist and its timing at placement;
-the levels check passes. The top's route on the fifth closure run's views was
-started for the next ECO. Flat timing reads the port paths into and out of
+the levels check passes. The top's ECO on the fifth closure run's views
+made setup worse (-128.0 ps by its own figures): its hold buffers went to
+the far end of long port wires, and the route of every net moved the rest.
+The top's scan ports 128 to 151 stand together at x = 226 to 255 um while
+their chains' stripes span the die, so most top chains start far from their
+ports. Flat timing reads the port paths into and out of
 the partitions 30 to 40 ps worse than sign-off on the partition's views
 (`hdr_ready` -53.0 ps on 834 endpoints flat), more than review case R15's
 15 ps: OpenSTA's `write_timing_model` leaves the 5% derates out of the views'
-arcs (review case T3), so the partition's port-path margin is to grow by
-about 30 ps and flat timing judges the top's port paths. The `scan_in` ports are timed in the main mode at
+arcs (review case T3). Sizing the partition's port paths for it was tried and
+not taken (`hdr_ready` fell from +61.0 to +48.4 ps, since its 640 per-bit
+gates load one shared tree); that tree has to be rebuilt instead, and flat
+timing judges the top's port paths. The `scan_in` ports are timed in the main mode at
 the core period, since the kit's scan flop times `SI` without a condition on
 `SE`, and the top's delay cells for their hold at FF take setup at SS.
 
@@ -202,8 +228,12 @@ partition's SS view at every corner of the top, so the top's TT and FF
 reports from those stages carry the partition's SS delays; the top's sign-off
 reads the view of each corner.
 The top's ECO stage (hold, slew and capacitance on extracted parasitics, then
-a route of every net) is scripted but has not run to its end, and it routes
-the whole die again (about two hours). The partition's port-path margin
+a route of every net) ran once on the fifth-view route (1 h 58 min for the
+route at 14 threads) and made setup worse; its setup keep is judged before
+the route of every net, which then moves the paths. A route of only the
+touched nets, with the other nets' guides cleared, was tried on the
+partition: 27 nets took 24 minutes at four threads and left 105 markers
+after four iterations, so it is not used. The partition's port-path margin
 (60 ps of setup at SS, 40 ps of hold kept) rests on the top's global-route
 estimate and the model of review case T2, not yet on a top sign-off on those
 views. The spine rule leaves the south partition's clock pin 24 ps early at
