@@ -4,7 +4,7 @@ Top: the fifth-view route read, a partition margin trial, the next build
 The top rebuilt on the partition's fifth closure-run views with the spine
 rule (runs/lisp_engine_fourth_views.rst, "Rebuilt on the fifth closure run's
 views") was detailed-routed in 16 iterations (2 h 11 min, 14 threads, 3
-markers). This record reads that routed database, names the causes of its
+markers; picture: runs/lisp_engine_fifth_views_routed.png, 1 pixel a µm). This record reads that routed database, names the causes of its
 worst classes, and gives the fixes that the next top run carries. All timing
 figures rest on typical-only SRAM views and are estimates.
 
