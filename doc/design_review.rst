@@ -339,6 +339,18 @@ the next routed top a third (runs/lisp_engine_fourth_views.rst).
      - The band offsets carry the measured shift: +29, +21 and +10 ps on the
        placement estimate for channels 2, 4 and 6 (``flow/lisp_engine.mk``).
      - The top's next build (runs/lisp_engine_sixth_views.rst).
+   * - T7
+     - The top's scan inputs 128 to 151 stood together at x = 226 to 255 µm
+       on the north edge, sorted by name, while their chains' stripes span
+       the die, so chain heads stood 23.5 to 201.1 µm from their ports.
+       ``scan_in[128]``'s port buffer drove 192 µm of wire to its chain's
+       first flop, and the ECO's five hold buffers beside that flop, at the
+       far end of the wire, took setup to -128.0 ps.
+     - high
+     - Each top chain's scan input and scan output stand over its stripe: the
+       k-th of a domain's n chains at (k + 1/2)/n of the die width
+       (``flow/top_floorplan.py``; Specification, "Pins and layers").
+     - The top's next build (runs/lisp_engine_seventh_views.rst).
 
 Second review
 -------------

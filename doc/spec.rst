@@ -758,7 +758,12 @@ The top's pins follow the data. Pipe k's descriptor pins and scan inputs lie on
 the west edge beside partition k, its header pins and scan outputs on the east
 edge beside it, in pipe order. APB, update, punt, ``pt_in``, ``clk``,
 ``rst_n`` and the top's scan inputs are on the north edge, ``pt_out`` and the
-top's scan outputs on the south edge.
+top's scan outputs on the south edge. The top's chains are stripes of equal
+flop count from west to east, one set per clock domain, each entering at the
+north edge and leaving at the south edge, so the k-th of a domain's n chains
+has its scan input and scan output at (k + 1/2)/n of the die width, over its
+stripe; the other pins of those edges stand evenly between them in name
+order.
 
 Top routing
 ~~~~~~~~~~~

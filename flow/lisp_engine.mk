@@ -37,7 +37,7 @@ EDGE_STRIP = 5
 MACRO_HALO = 1.0
 # fences for the north and south regions and for the channels that hold register slices
 TOP_FENCES = 1
-FLOORPLAN_SETTINGS = PIPES NORTH_REGION SOUTH_REGION CHANNEL EDGE_STRIP MACRO_HALO TOP_FENCES
+FLOORPLAN_SETTINGS = PIPES NORTH_REGION SOUTH_REGION CHANNEL EDGE_STRIP MACRO_HALO TOP_FENCES SCAN_DOMAINS
 
 # placement
 # the north region holds 62% of its area in cells before repair, and the placer raises its density to 0.82 (GPL-0302)

@@ -71,11 +71,43 @@ def place_pins(block, spans):
         distribute_pins(block, east, "east", "M4", low + margin, high - margin, depth)
         used |= set(west) | set(east)
 
-    # the top's own chains enter north and leave south, beside the pass-through bus
-    south = ports(block, r"^pt_out\[") + [name for name in scan_out if name not in used]
-    north = [name for name in ports(block, r".") if name not in used and name not in south]
+    # the top's own chains enter north and leave south, beside the pass-through bus. scan stitching walks each clock
+    # domain's flops as stripes of equal count from west to east, so a chain's ports stand over its stripe: the k-th
+    # of a domain's n chains at (k + 0.5) / n of the edge. sorted by name, the 24 scan inputs stood together at
+    # x = 226 to 255 um while the stripes span the die, and scan_in[128] ran 192 um to its chain's head
+    # (runs/lisp_engine_sixth_views.rst)
+    top_scan_in = [name for name in scan_in if name not in used]
+    top_scan_out = [name for name in scan_out if name not in used]
+    fraction = scan_fractions()
+    if set(fraction) != {int(name[name.index("[") + 1:-1]) for name in top_scan_in}:
+        raise SystemExit(f"floorplan: SCAN_DOMAINS {os.environ.get('SCAN_DOMAINS')!r} does not name the top's scan "
+                         f"ports {top_scan_in[:2]}...")
+    south = spread(ports(block, r"^pt_out\["), top_scan_out, fraction)
+    north = spread([name for name in ports(block, r".") if name not in used and name not in top_scan_out
+                    and name not in top_scan_in and not name.startswith("pt_out[")], top_scan_in, fraction)
     distribute_pins(block, north, "north", "M5", die.xMin() + margin, die.xMax() - margin, depth)
     distribute_pins(block, south, "south", "M5", die.xMin() + margin, die.xMax() - margin, depth)
+
+
+def scan_fractions():
+    """Where along the edge each top chain's ports stand, by bit: the chains of a domain spread evenly."""
+    fraction = {}
+    for domain in os.environ["SCAN_DOMAINS"].split():
+        match = re.fullmatch(r"[A-Za-z_]\w*:(\d+)-(\d+)", domain)
+        if not match:
+            raise SystemExit(f"floorplan: unparsed scan domain {domain!r}")
+        first, last = int(match.group(1)), int(match.group(2))
+        count = last - first + 1
+        for index in range(count):
+            fraction[first + index] = (index + 0.5) / count
+    return fraction
+
+
+def spread(names, scan_names, fraction):
+    """The edge's pins in order, each scan port at its fraction and the rest evenly in name order between them."""
+    placed = [((index + 0.5) / len(names), 1, name) for index, name in enumerate(names)]
+    placed += [(fraction[int(name[name.index("[") + 1:-1])], 0, name) for name in scan_names]
+    return [name for _, _, name in sorted(placed)]
 
 
 def is_register(inst):
