@@ -347,9 +347,13 @@ the next routed top a third (runs/lisp_engine_fourth_views.rst).
        first flop, and the ECO's five hold buffers beside that flop, at the
        far end of the wire, took setup to -128.0 ps.
      - high
-     - Each top chain's scan input and scan output stand over its stripe: the
-       k-th of a domain's n chains at (k + 1/2)/n of the die width
-       (``flow/top_floorplan.py``; Specification, "Pins and layers").
+     - Spread evenly at the floorplan (the k-th of a domain's n chains at
+       (k + 1/2)/n of the die width, ``flow/top_floorplan.py``), the heads
+       still stood 4.8 to 77.9 µm from the core chains' ports and up to
+       212.6 µm from the APB chains', whose flops lie in the west of the north
+       region. So the tree stage moves each top scan port to the free M5 track
+       nearest its chain's first flop or output driver
+       (``flow/top_scan_ports.tcl``; Specification, "Pins and layers").
      - The top's next build (runs/lisp_engine_seventh_views.rst).
 
 Second review

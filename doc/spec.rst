@@ -760,10 +760,14 @@ edge beside it, in pipe order. APB, update, punt, ``pt_in``, ``clk``,
 ``rst_n`` and the top's scan inputs are on the north edge, ``pt_out`` and the
 top's scan outputs on the south edge. The top's chains are stripes of equal
 flop count from west to east, one set per clock domain, each entering at the
-north edge and leaving at the south edge, so the k-th of a domain's n chains
-has its scan input and scan output at (k + 1/2)/n of the die width, over its
-stripe; the other pins of those edges stand evenly between them in name
-order.
+north edge and leaving at the south edge. The floorplan gives the k-th of a
+domain's n chains its scan input and scan output at (k + 1/2)/n of the die
+width, with the other pins of those edges evenly between them in name order;
+since a stripe's first flop lands where that domain's flops are placed, the
+tree stage then moves each top scan input to the free M5 track of the north
+edge nearest its chain's first flop, and each top scan output to the free M5
+track of the south edge nearest its chain's output driver, before the port
+buffers are placed at them. Those ports carry nothing before the stitch.
 
 Top routing
 ~~~~~~~~~~~

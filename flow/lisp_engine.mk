@@ -96,8 +96,10 @@ BAND_OFFSETS = channel_2 29 channel_4 21 channel_6 10
 # of the general repair of the tree's stage
 # the top's chains are ordered by clock leaf there too, since 4,780 of its 8,736 hold buffers stood on scan hops
 # between leaves
+# the top's scan ports then move over their chains' ends (flow/top_scan_ports.tcl), before the scan inputs' port
+# buffers are placed at them
 $(DIR)/4_cts.hash $(DIR)/4_cts.odb: private PLACE_HOOKS += flow/top_clock_estimate.tcl flow/top_scan_order.tcl \
-  flow/top_scan_delay.tcl flow/top_legs.tcl flow/top_leg_repeaters.tcl
+  flow/top_scan_ports.tcl flow/top_scan_delay.tcl flow/top_legs.tcl flow/top_leg_repeaters.tcl
 # the port legs' repeaters: super-low threshold, 18 ps faster a hop than the repair's regular cells (review case R11)
 LEG_REPEATER_VT = SL
 SCAN_DELAY_CELL = BUFx2_ASAP7_75t_R
