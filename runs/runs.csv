@@ -90,3 +90,5 @@ lisp_engine_fifth_views_routed,lisp_engine,route,-65.3,-1220.9,-35.4,0,3,339830.
 lisp_engine_fifth_views_eco,lisp_engine,eco,-128.0,-2408.8,-24.6,0,1,339830.4,"commit a7402ac; 1,208 hold buffers, 85 repair cells, every net routed again (1 h 58 min, 14 threads), 1 M6 spacing marker; the ECO's own figures, no sign-off run; worst scan_in[128] to a policer chain head behind five ECO hold buffers at the far end of a 192 um port wire"
 lisp_pipe_margin_trial,lisp_pipe,eco,42.0,0,-0.7,0,0,36556,"port-path margin 95 ps by sizing, not taken (flow changes not kept); whole sign-off with drc: SIGNOFF FAIL on hold at FF (scan_in[15], -0.73 ps); hdr_ready setup +48.4 ps against +61.0 in the fifth run"
 lisp_engine_t4_grt,lisp_engine,global_route,-13.6,-602.9,-37.4,0,,339830.4,"commit d7ee7a7; fifth closure-run views, repeaters kept off the side strips (T4), reset multiplexer homed whole (T5), band offsets 29/21/10 (T6); worst class scan_in into partition scan_in pins; hold worst pt_in at FF -18.7 ps on 496 (one corner loaded)"
+lisp_pipe_rebuild,lisp_pipe,eco,40.8,0,5.8,0,0,36556,"commit 04cff7b (the partition's flow as at 7c10708), rebuilt from an empty build folder at eight threads in 2 h 8 min; whole sign-off with drc: SIGNOFF PASS, recorded again on c223e46 with the same 17 figures"
+lisp_engine_t7_grt,lisp_engine,global_route,-17.7,-531.0,-41.9,1,,339830.4,"commit 9e2e064; rebuilt partition views, scan ports over their chains' ends (T7); worst setup hdr_ready into partition pins, then scan_in and desc_data port paths behind hold buffers; hold pt_in at SS -41.9 ps on 512; one gcell over by one (net12898 over partition 0)"

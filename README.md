@@ -55,13 +55,22 @@ the route than on the estimate that sets them (T6). A trial to give the
 partition's port paths the views' missing derates by sizing (T3) made
 `hdr_ready` worse and was not taken. The top rebuilt with the three fixes on
 the fifth closure run's views reached global route with setup -13.6 ps and
-hold -37.4 ps on the estimate, no pass-through or reset path failing, and
-its detailed route was started; its ECO and sign-off have not run.
+hold -37.4 ps on the estimate, no pass-through or reset path failing.
+Rebuilt again from an empty build folder (runs/lisp_engine_seventh_views.rst),
+the partition repeats its fifth closure run exactly (SIGNOFF PASS, the same
+recorded figures), and the top, with its scan ports moved over their chains'
+ends (review case T7, commit `9e2e064`), reached global route with setup
+-17.7 ps and hold -41.9 ps on the estimate: every setup class but two is a
+top input port path behind hold buffers, hold misses on `pt_in` (512 bits,
++147 ps of setup to spare), and one gcell is over capacity by one. Its
+detailed route was started; its ECO and sign-off have not run.
 The RTL is frozen at commit `81c17a8`.
 
 ## Targets and results
 
-Figures come from commit `d7ee7a7` where a row names it (the top's route on
+Figures come from commit `9e2e064` where a row names it (the top with
+review case T7 to global route, runs/lisp_engine_seventh_views.rst), from
+commit `d7ee7a7` where a row names it (the top's route on
 the fifth closure run's views read before and after its ECO, and the top
 rebuilt with review cases T4 to T6 to global route,
 runs/lisp_engine_sixth_views.rst), from commit `7c10708` (the partition's fifth closure run and its
@@ -108,7 +117,7 @@ so all timing figures below are estimates.
 | `lisp_engine` setup at placement | about -45 ps | -296.8 ps on the placement estimate of the 1,167 um die (routed partition views); -230.3 ps on the 1,152 um die of the first pass; best -142.1 ps on the layer-aware global-route estimate (`81c17a8`): **open**, missed after three attempts (signoff/pending) | runs/lisp_engine_routed_views.rst, runs/lisp_engine_place_repair.rst |
 | `lisp_engine` clock tree | spine with a tap per channel | bands fed by a tree repeated at every band centre, channel 2 band late and channel 6 early, the spine under a spacing rule with its trunk 4 um from its branches: bands 1,091.8 to 1,115.3 ps, partition pins 708.2 to 728.1 ps at SS on placement parasitics; routed, the spine reads 29 ps faster than its estimate and the partition pins spread 49 ps (194 ps slower and 111 ps without the rule, third pass) (`7c10708`) | runs/lisp_engine_fourth_views.rst |
 | `lisp_engine` after the tree's repair | no violation | setup -266.5 ps with `scan_en` low (placement parasitics), hold -23.3 ps after 4,993 hold buffers on the fourth closure run's views, -25.5 ps after 4,971 on the fifth's (`7c10708`; second pass -137.4 ps and 11,592 buffers): **open** | runs/lisp_engine_fourth_views.rst |
-| `lisp_engine` at global route | no overflow, no violation | setup -13.6 ps and hold -37.4 ps on the estimate with review cases T4 to T6 fixed, fifth closure-run views (`d7ee7a7`; worst setup class `scan_in` into partition `scan_in` pins, worst hold `pt_in` at FF -18.7 ps on 496); -17.3 ps and -25.1 ps before those fixes, with no gcell over capacity (`7c10708`): **open** | runs/lisp_engine_sixth_views.rst, runs/lisp_engine_fourth_views.rst |
+| `lisp_engine` at global route | no overflow, no violation | setup -17.7 ps (TNS -531.0 ps) and hold -41.9 ps on the estimate with the scan ports over their chains' ends (`9e2e064`; worst setup `hdr_ready` into partition pins, then `scan_in` and `desc_data` port paths behind hold buffers; hold `pt_in` at SS on 512 bits; one gcell over capacity by one); setup -13.6 ps and hold -37.4 ps on the estimate with review cases T4 to T6 fixed, fifth closure-run views (`d7ee7a7`; worst setup class `scan_in` into partition `scan_in` pins, worst hold `pt_in` at FF -18.7 ps on 496); -17.3 ps and -25.1 ps before those fixes, with no gcell over capacity (`7c10708`): **open** | runs/lisp_engine_seventh_views.rst, runs/lisp_engine_sixth_views.rst, runs/lisp_engine_fourth_views.rst |
 | SRAM input hold at FF without hold buffers | every input, no buffer on its net | all 2,398 inputs met with no hold buffer on their nets, worst 84.0 ps (RLOC SRAM `ce_in`), fifth closure run (84.3 ps in the fourth; 117 behind hold buffers in the second) | runs/lisp_pipe_closure.rst |
 | cells, partition | about 25,000 (estimate) | 18,036 standard cells at synthesis, 5,606 flops | signoff figures |
 | cells, top | about 18,000 (estimate) | 37,893 standard cells at synthesis on this machine's Yosys (38,520 before), review case R6 | flow/count_cells.py |
@@ -188,9 +197,10 @@ flat timing, the flush of the final netlist and its timing at placement;
 the levels check passes. The top's ECO on the fifth closure run's views
 made setup worse (-128.0 ps by its own figures): its hold buffers went to
 the far end of long port wires, and the route of every net moved the rest.
-The top's scan ports 128 to 151 stand together at x = 226 to 255 um while
-their chains' stripes span the die, so most top chains start far from their
-ports. Flat timing reads the port paths into and out of
+The top's scan ports 128 to 151 stood together at x = 226 to 255 um while
+their chains' stripes span the die, so most top chains started far from
+their ports; the tree stage now moves each over its chain's end (review case
+T7), not yet routed. Flat timing reads the port paths into and out of
 the partitions 30 to 40 ps worse than sign-off on the partition's views
 (`hdr_ready` -53.0 ps on 834 endpoints flat), more than review case R15's
 15 ps: OpenSTA's `write_timing_model` leaves the 5% derates out of the views'
