@@ -507,7 +507,11 @@ the partition's ECO gives the paths of the west-, east-edge and scan ports
 60 ps of setup slack at SS by sizing their cells, and takes surplus hold
 buffers off an input's chain while 40 ps of hold at FF remain
 (``flow/eco_port_paths.tcl``). The hold that the top's variation takes on
-these ports comes from delay cells at the top.
+these ports comes from delay cells at the top. Those are set at FF, where
+each costs about half its SS delay, so a surplus of hold at FF costs twice
+as much setup at SS; the top's ECO takes hold buffers off an input's chain
+from the port while its setup is under 20 ps and its hold keeps 20 ps, the
+partition's own step with the top's figures.
 
 The partition's timing views carry its internal delays at nominal, since
 OpenSTA's ``write_timing_model`` leaves ``set_timing_derate`` out of the arcs

@@ -156,7 +156,20 @@ ECO_HOLD_MARGIN = 15
 ECO_PARTITION_HOLD_MARGIN = 20
 ECO_CLOCK_SLEW = 0
 ECO_PLACE_HOOKS = flow/top_fences.tcl
-LEVEL_ECO_VARS = ECO_PARTITION_HOLD_MARGIN ECO_PLACE_HOOKS DPL_ARGS
+# the tree's hold repair, judged on the placement estimate, leaves some input port paths with more hold buffers than
+# hold at FF needs on the route's parasitics, where each buffer costs about twice its FF delay at SS: at global route
+# scan_in[134] had +23.6 ps of hold at FF and -13.7 ps of setup at SS behind eight hold buffers, and desc_data[530]
+# +32.3 ps and -11.6 ps behind four (runs/lisp_engine_seventh_views.rst). The ECO takes hold buffers off an input's
+# chain from the port, one at a time, while its setup is under 20 ps and its hold keeps 20 ps (flow/eco_port_paths.tcl,
+# the partition's own step); the sizing step of that file does not run at the top (no rounds), since sizing a hold
+# buffer up takes its hold
+ECO_PORT_PATHS = desc_* hdr_ready* scan_in* pt_in* punt_ready upd_valid upd_data*
+ECO_PORT_SETUP_MARGIN = 20
+ECO_PORT_HOLD_KEEP = 20
+ECO_PORT_SIZE_ROUNDS = 0
+ECO_WITHDRAWN = $(KIT_DIR)/withdrawn.txt
+LEVEL_ECO_VARS = ECO_PARTITION_HOLD_MARGIN ECO_PLACE_HOOKS DPL_ARGS ECO_PORT_PATHS ECO_PORT_SETUP_MARGIN ECO_PORT_HOLD_KEEP \
+  ECO_PORT_SIZE_ROUNDS ECO_WITHDRAWN
 $(DIR)/5_2_eco.odb: private override THREADS := 14
 FILL_CELLS = $(foreach flavour,R L SL,FILLERxp5_ASAP7_75t_$(flavour) FILLER_ASAP7_75t_$(flavour) DECAPx1_ASAP7_75t_$(flavour) \
   DECAPx2_ASAP7_75t_$(flavour) DECAPx4_ASAP7_75t_$(flavour) DECAPx6_ASAP7_75t_$(flavour) DECAPx10_ASAP7_75t_$(flavour))
