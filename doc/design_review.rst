@@ -355,6 +355,20 @@ the next routed top a third (runs/lisp_engine_fourth_views.rst).
        nearest its chain's first flop or output driver
        (``flow/top_scan_ports.tcl``; Specification, "Pins and layers").
      - The top's next build (runs/lisp_engine_seventh_views.rst).
+   * - T8
+     - The top's west- and east-edge pins were spread evenly over each
+       partition's span in name order, which put the handshake pins
+       (``desc_valid``, ``desc_ready``, ``hdr_valid``, ``hdr_ready``) at the
+       south end of the span, while the partition has them at the north end:
+       107 to 112 µm of wire from the top's port buffer to the partition pin
+       (data bits 3.6 to 3.8 µm on average, at most 8 µm). ``hdr_ready`` into
+       partition 1 read -17.7 ps at global route, 28.1 ps of it on that wire.
+     - high
+     - Each west- or east-edge pin stands across from the partition pin that
+       its net reaches, on the nearest free M4 track
+       (``flow/top_floorplan.py``; Specification, "Pins and layers"); every
+       one of them now lies at its partition pin's height.
+     - The top's next build (runs/lisp_engine_seventh_views.rst).
 
 Second review
 -------------

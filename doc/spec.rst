@@ -760,7 +760,8 @@ routes signals on M1 to M7 and uses M8 and M9 for power.
 
 The top's pins follow the data. Pipe k's descriptor pins and scan inputs lie on
 the west edge beside partition k, its header pins and scan outputs on the east
-edge beside it, in pipe order. APB, update, punt, ``pt_in``, ``clk``,
+edge beside it, in pipe order, each across from the partition pin that it
+reaches, on the nearest free M4 track. APB, update, punt, ``pt_in``, ``clk``,
 ``rst_n`` and the top's scan inputs are on the north edge, ``pt_out`` and the
 top's scan outputs on the south edge. The top's chains are stripes of equal
 flop count from west to east, one set per clock domain, each entering at the

@@ -67,8 +67,8 @@ def place_pins(block, spans):
                 + pipe_bits(scan_in, pipe, 16))
         east = (pipe_bits(ports(block, r"^hdr_(valid|ready)\["), pipe, 1) + pipe_bits(ports(block, r"^hdr_data\["), pipe, 320)
                 + pipe_bits(scan_out, pipe, 16))
-        distribute_pins(block, west, "west", "M4", low + margin, high - margin, depth)
-        distribute_pins(block, east, "east", "M4", low + margin, high - margin, depth)
+        pins_at_partition(block, west, "west", "M4", low + margin, high - margin, depth)
+        pins_at_partition(block, east, "east", "M4", low + margin, high - margin, depth)
         used |= set(west) | set(east)
 
     # the top's own chains enter north and leave south, beside the pass-through bus. scan stitching walks each clock
@@ -87,6 +87,52 @@ def place_pins(block, spans):
                     and name not in top_scan_in and not name.startswith("pt_out[")], top_scan_in, fraction)
     distribute_pins(block, north, "north", "M5", die.xMin() + margin, die.xMax() - margin, depth)
     distribute_pins(block, south, "south", "M5", die.xMin() + margin, die.xMax() - margin, depth)
+
+
+def pins_at_partition(block, names, edge, layer_name, low, high, depth):
+    """Each west or east pin across from the partition pin that its net reaches, on the nearest free track.
+
+    Spread evenly in name order, the handshake pins (desc_valid, desc_ready, hdr_valid, hdr_ready) stood first, at the
+    south end of the partition's span, while the partition has them at the north end: 107 to 112 um of wire between
+    the top's port buffer and the partition pin, on the ports that set the top's worst port paths
+    (runs/lisp_engine_seventh_views.rst)."""
+    die = block.getDieArea()
+    layer = block.getDataBase().getTech().findLayer(layer_name)
+    grid = block.findTrackGrid(layer)
+    if grid is None:
+        raise SystemExit(f"floorplan: no tracks on {layer_name}")
+    tracks = sorted(p for p in grid.getGridY() if low <= p <= high)
+    targets = []
+    for name in names:
+        bterm = block.findBTerm(name)
+        if bterm is None or bterm.getNet() is None:
+            raise SystemExit(f"floorplan: no net on port {name}")
+        pins = [iterm for iterm in bterm.getNet().getITerms() if iterm.getInst().getMaster().getName() == "lisp_pipe"]
+        if len(pins) != 1:
+            raise SystemExit(f"floorplan: port {name} reaches {len(pins)} partition pins, not one")
+        box = pins[0].getBBox()
+        targets.append(((box.yMin() + box.yMax()) // 2, name))
+    # a pin's track and its two neighbours are taken, so that pins stand at least two pitches apart
+    blocked = set()
+    half_width = layer.getWidth() // 2
+    for target, name in sorted(targets):
+        nearest = min(range(len(tracks)), key=lambda index: (abs(tracks[index] - target), index))
+        order = sorted(range(len(tracks)), key=lambda index: (abs(index - nearest), index))
+        chosen = next((index for index in order if index not in blocked), None)
+        if chosen is None:
+            raise SystemExit(f"floorplan: no free {layer_name} track on the {edge} edge for {name}")
+        blocked |= {chosen - 1, chosen, chosen + 1}
+        centre = tracks[chosen]
+        bterm = block.findBTerm(name)
+        for old in list(bterm.getBPins()):
+            odb.dbBPin_destroy(old)
+        pin = odb.dbBPin_create(bterm)
+        if edge == "west":
+            box = (die.xMin(), centre - half_width, die.xMin() + depth, centre + half_width)
+        else:
+            box = (die.xMax() - depth, centre - half_width, die.xMax(), centre + half_width)
+        odb.dbBox_create(pin, layer, *box)
+        pin.setPlacementStatus("FIRM")
 
 
 def scan_fractions():
