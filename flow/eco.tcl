@@ -216,6 +216,11 @@ for {set round 1} {$round <= $::env(ECO_HOLD_ROUNDS)} {incr round} {
   }
 }
 puts "eco: $inserted hold buffers"
+# 3b. a level's hold margin on its input port paths (flow/eco_port_paths.tcl)
+if {[info exists ::env(ECO_PORT_HOLD_MARGIN)] && $::env(ECO_PORT_HOLD_MARGIN) ne ""} {
+  eco_port_holds $block $units
+  report_state "after the port hold buffers"
+}
 
 # legalise the new and resized cells only
 set locked {}

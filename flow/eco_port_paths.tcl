@@ -253,3 +253,72 @@ proc eco_object {name} {
   }
   return [get_pins $name]
 }
+
+# hold margin on the input port paths, sourced by flow/eco.tcl after its general hold rounds where a level sets
+# ECO_PORT_HOLD_MARGIN. The top's clock variation takes about 45 ps of hold at FF from a top port path into a partition
+# (Specification, Partition budgets), and the fifth closure run left the input ports 18 to 22 ps (4 ps on
+# scan_in[15]), so the top paid for the rest with delay cells that cost it setup at SS, and on hdr_ready it had no setup
+# to pay with (runs/lisp_engine_seventh_views.rst). The hold of an input port is set by its shortest branch
+# (hdr_ready's by the four statistics registers, while its setup is set by the skid and output registers), so a hold
+# buffer goes in front of each endpoint whose path from the port has under ECO_PORT_HOLD_MARGIN ps of hold, a round at
+# a time, while that path keeps ECO_PORT_SETUP_MARGIN and the endpoint ECO_SETUP_KEEP ps of setup after the buffer's
+# ECO_PORT_HOLD_COST ps at SS. Returns the number of buffers; their names start with eco_hold_port_.
+proc eco_port_holds {block units} {
+  set margin $::env(ECO_PORT_HOLD_MARGIN)
+  set setup_margin $::env(ECO_PORT_SETUP_MARGIN)
+  set keep $::env(ECO_SETUP_KEEP)
+  set cost $::env(ECO_PORT_HOLD_COST)
+  set hold_cell $::env(ECO_HOLD_CELL)
+  set inserted 0
+  for {set round 1} {$round <= $::env(ECO_HOLD_ROUNDS)} {incr round} {
+    set ends [dict create]
+    foreach name [eco_port_names] {
+      set port [get_ports $name]
+      if {[get_property $port direction] ne "input"} {
+        continue
+      }
+      foreach path [find_timing_paths -from $port -path_delay min -slack_max $margin -group_path_count 1000 \
+                      -endpoint_path_count 1] {
+        set pin [get_property $path endpoint]
+        if {[get_property $pin is_port]} {
+          continue
+        }
+        set end [get_full_name $pin]
+        if {![dict exists $ends $end]} {
+          dict set ends $end [list $name [get_property $path slack]]
+        }
+      }
+    }
+    set done 0
+    set refused 0
+    dict for {end entry} $ends {
+      lassign $entry name hold
+      set pin [get_pins $end]
+      set setup [get_property $pin slack_max]
+      set paths [find_timing_paths -from [get_ports $name] -to $pin -path_delay max -group_path_count 1]
+      set port_setup [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : $setup}]
+      if {$setup - $cost < $keep || $port_setup - $cost < $setup_margin} {
+        incr refused
+        if {$round == 1} {
+          puts [format "eco: port hold: %s to %s hold %.1f ps left, setup %.1f ps (%.1f ps from the port)" $name $end \
+            $hold $setup $port_setup]
+        }
+        continue
+      }
+      set odb_pin [sta::sta_to_db_pin $pin]
+      set box [$odb_pin getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
+      incr inserted
+      insert_buffer -buffer_cell $hold_cell -net [get_full_name [get_nets -of_objects $pin]] -load_pins [list $end] \
+        -location [list $x $y] -buffer_name eco_hold_port_$inserted -net_name eco_hold_port_net_$inserted
+      incr done
+    }
+    puts "eco: port hold, round $round: [dict size $ends] endpoints under $margin ps, $done buffers, $refused refused for setup"
+    if {$done == 0} {
+      break
+    }
+  }
+  puts "eco: $inserted port hold buffers"
+  return $inserted
+}

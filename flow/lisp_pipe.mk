@@ -146,8 +146,15 @@ ECO_PORT_SETUP_MARGIN = 60
 ECO_PORT_HOLD_KEEP = 40
 ECO_PORT_SIZE_ROUNDS = 4
 ECO_WITHDRAWN = $(KIT_DIR)/withdrawn.txt
+# and the input ports get 60 ps of hold at FF on every branch that can spare the setup: the top's clock variation
+# takes about 45 ps of it, and the top's port buffer and wire give back less once its pins stand across from the
+# partition's (review case T8); the fifth closure run left 18 to 22 ps (runs/lisp_engine_seventh_views.rst). A hold
+# buffer (BUFx2) costs about 35 ps at SS with its wire
+ECO_PORT_HOLD_MARGIN = 60
+ECO_PORT_HOLD_COST = 35
 LEVEL_ECO_VARS = ECO_PORT_SKEW ECO_PORT_RADIUS ECO_PORT_WIRE ECO_PORT_SLEW ECO_PORT_BUFFER ECO_PORT_BUFFER_DELAY ECO_PORT_CASE ECO_PORT_SKIP ECO_PIN_KEEPOUT \
-  ECO_PIN_KEEPOUT_LAYER ECO_PORT_PATHS ECO_PORT_SETUP_MARGIN ECO_PORT_HOLD_KEEP ECO_PORT_SIZE_ROUNDS ECO_WITHDRAWN
+  ECO_PIN_KEEPOUT_LAYER ECO_PORT_PATHS ECO_PORT_SETUP_MARGIN ECO_PORT_HOLD_KEEP ECO_PORT_SIZE_ROUNDS ECO_WITHDRAWN ECO_PORT_HOLD_MARGIN \
+  ECO_PORT_HOLD_COST
 # the final stage takes the ECO's database, which closed hold with no routing violation (runs/lisp_pipe_eco.rst)
 FINAL_IN = $(DIR)/5_2_eco.odb
 # fill of each threshold flavour, since the filler placer matches a row's neighbours
