@@ -506,8 +506,14 @@ cell at the top for hold takes setup from that. The budgets themselves stand;
 the partition's ECO gives the paths of the west-, east-edge and scan ports
 60 ps of setup slack at SS by sizing their cells, and takes surplus hold
 buffers off an input's chain while 40 ps of hold at FF remain
-(``flow/eco_port_paths.tcl``). The hold that the top's variation takes on
-these ports comes from delay cells at the top. Those are set at FF, where
+(``flow/eco_port_paths.tcl``). The partition's ECO also gives each input
+port 60 ps of hold at FF on every branch that can spare the setup (a hold
+buffer at each endpoint of a short branch while the path keeps its 60 ps of
+setup after the buffer's 35 ps at SS): an input's hold is set by its shortest
+branch, ``hdr_ready``'s by the four statistics registers while its setup is
+set by the skid and output registers, so that hold costs the port's critical
+path nothing. What hold the top's variation still takes on these ports comes
+from delay cells at the top. Those are set at FF, where
 each costs about half its SS delay, so a surplus of hold at FF costs twice
 as much setup at SS; the top's ECO takes hold buffers off an input's chain
 from the port while its setup is under 20 ps and its hold keeps 20 ps, the
