@@ -180,8 +180,110 @@ side, not congestion; the detailed route is judged by its markers.
 
 Picture: runs/lisp_engine_seventh_views_grt.png (1 pixel a µm).
 
-Detailed route
---------------
+The detailed route (``make lisp_engine-route``, fourteen threads) was
+started on this database and stopped after its first minutes, since the
+next reading changed the floorplan.
 
-``make lisp_engine-route`` (fourteen threads) was started on this database;
-its result is not part of this record.
+West- and east-edge pins (review case T8)
+-----------------------------------------
+
+``hdr_ready[1]``'s path at SS: the port at (290.9, 854.2) µm, its port buffer
+(BUFx12f, super-low threshold) at (288.0, 874.3) µm, and the partition pin at
+(285.9, 966.3) µm, 92 µm further north: 28.1 ps of wire after the buffer and
+86 ps of slew at the pin, of a top path of 64.3 ps against the 45 ps that
+the partition's budget allows for the top's buffer and wire. Read from the
+floorplan's database, every top west- and east-edge port against the
+partition pin that it reaches:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - count
+     - mean distance
+     - largest
+   * - ``desc_data``
+     - 1,280
+     - 3.6 µm
+     - 7.8 µm
+   * - ``desc_valid``, ``desc_ready``
+     - 16
+     - 106.7 µm
+     - 106.8 µm
+   * - ``hdr_data``
+     - 2,560
+     - 3.8 µm
+     - 7.9 µm
+   * - ``hdr_valid``, ``hdr_ready``
+     - 16
+     - 112.1 µm
+     - 112.1 µm
+   * - ``scan_in``, ``scan_out`` (partition chains)
+     - 256
+     - 7.3 to 7.6 µm
+     - 8.0 µm
+
+The floorplan spread each partition's edge pins evenly in name order, which
+put the handshake pins first, at the south end of the span, while the
+partition has them at the north end. The floorplan now puts each west- and
+east-edge port across from the partition pin that its net reaches, on the
+nearest free M4 track (commit ``7643ff3``); read again, every one of them
+stands at its pin's height (0.0 µm).
+
+The top with T8, global route
+-----------------------------
+
+Commit ``7643ff3`` (with the ECO's hold trim of ``ede116b``, which only the
+ECO reads), on the same partition views, seven threads, 29 minutes from the
+floorplan to the global route. Placement: 7,300 repeaters moved off the
+partitions, 508 to a channel. Tree: bands at 1,108.8, 1,145.8, 1,126.9 and
+1,118.5 ps, partition pins 707.8 to 727.6 ps; 480 scan delay cells; repair
+setup -2.0 ps, hold -32.3 ps after 4,467 hold buffers. Global route: no gcell
+over capacity, setup -14.7 ps (TNS -618.0 ps), hold -30.9 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - setup at SS
+     - hold at SS
+     - hold at FF
+   * - image registers to a punt FIFO
+     - -14.7 ps, 5
+     -
+     -
+   * - ``scan_in`` to a partition's ``scan_in``
+     - -14.1 ps, 43
+     -
+     - -12.2 ps, 13
+   * - ``scan_in`` to a top chain's head (statistics counters)
+     - -13.9 ps, 4
+     -
+     -
+   * - ``desc_data`` to the partition pins
+     - -12.1 ps, 97
+     -
+     -
+   * - ``scan_in`` to a punt FIFO's chain head
+     - -5.4 ps, 3
+     -
+     -
+   * - ``punt_ready`` to the punt path and ``punt_data`` registers
+     - -5.1 ps, 15
+     -
+     -
+   * - ``hdr_ready`` to the partition pin
+     - -3.1 ps, 1
+     -
+     - -21.7 ps, 7
+   * - ``pt_in`` to the first pass-through stage
+     -
+     - -30.9 ps, 512
+     - -17.1 ps, 497
+
+``hdr_ready``'s setup went from -17.7 to -3.1 ps and its hold at FF from
+-4.8 to -21.7 ps: with the wire gone, its window at the top is the
+partition's, whose hold at FF (+18.0 ps, on the statistics registers) is
+short of the 45 ps that the top's variation takes. The other port classes
+read the same way: their hold buffers at the top are what the partition's
+18 to 22 ps of input hold leaves the top to pay, at twice the price at SS.
