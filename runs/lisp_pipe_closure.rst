@@ -495,3 +495,81 @@ estimates. The weaknesses listed for the fourth run stand. The margin of
 60 ps and the hold floor of 40 ps come from the top's global-route estimate
 (runs/lisp_engine_fourth_views.rst); the top's sign-off on these views has
 not run.
+
+Sixth run: hold margin on the input ports, ECO on the same routed database
+-------------------------------------------------------------------------
+
+The fifth run's ECO again (commit ``3a3cb56``), on the same routed database
+rebuilt from an empty build folder (runs/lisp_engine_seventh_views.rst), with
+one more step: each input port of ``ECO_PORT_PATHS`` gets 60 ps of hold at FF
+on every branch that can spare the setup, a BUFx2 in front of each endpoint
+whose path from the port has less, while that path keeps 60 ps and the
+endpoint 20 ps of setup after 35 ps for the buffer (``eco_port_holds`` in
+``flow/eco_port_paths.tcl``). The fifth run left the input ports 18 to 22 ps
+of hold at FF against the 45 ps that the top's clock variation takes, and the
+top's own delay cells for the rest cost it about twice their FF delay at SS;
+``hdr_ready``'s hold is set by the four statistics registers and its setup
+by the skid and output registers, so there the hold costs its critical path
+nothing. The ECO's log::
+
+    eco: port hold, round 1: 203 endpoints under 60 ps, 200 buffers, 3 refused for setup
+    eco: port hold, round 2: 184 endpoints under 60 ps, 174 buffers, 10 refused for setup
+    eco: port hold, round 3: 154 endpoints under 60 ps, 63 buffers, 91 refused for setup
+    eco: port hold, round 4: 112 endpoints under 60 ps, 11 buffers, 101 refused for setup
+    eco: port hold, round 5: 102 endpoints under 60 ps, 0 buffers, 102 refused for setup
+    eco: 448 port hold buffers
+    eco: 28846 nets rerouted
+    eco: after
+    worst slack max 36.92
+    worst slack min 4.10
+
+The route of every net ended with no violation after 27 iterations; the
+stage took 50 minutes at eight threads. The whole sign-off run with drc, and
+again with ``--record`` on commit ``9276fd1``::
+
+    SIGNOFF PASS lisp_pipe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Figures (runs/signoff.csv): setup +35.7 ps at SS (``rst_n`` into
+``stat_drop_reg``, behind the new hold buffers; +40.8 ps in the fifth run),
+hold +4.1 ps (+5.8), cell area 3,967.1 µm² (3,934.4), wire length 301,850 µm
+(300,842). Worst slack by input port class in func, from the run's timing
+tables:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port class
+     - setup at SS, fifth run
+     - setup at SS, sixth run
+     - hold at FF, fifth run
+     - hold at FF, sixth run
+   * - ``hdr_ready``
+     - +61.0 ps
+     - +58.0 ps
+     - +23.3 ps
+     - +57.9 ps
+   * - ``desc_valid``
+     - +181.6 ps
+     - +82.9 ps
+     - +23.2 ps
+     - +68.2 ps
+   * - ``desc_data``
+     - +114.9 ps
+     - +50.2 ps
+     - +25.9 ps
+     - +59.2 ps
+   * - ``scan_in``
+     - +90.4 ps
+     - +56.7 ps
+     - +9.3 ps
+     - +8.6 ps
+
+``hdr_ready`` gained 34.6 ps of hold for 3.0 ps of setup. On ``desc_data``
+and ``desc_valid`` the endpoint that sets the hold also sets the setup, so
+each picosecond of hold at FF cost about two of setup at SS, as a delay cell
+at the top would have; the ECO's 35 ps a buffer underestimates that cost on
+the signed-off paths, and ``desc_data`` ends 9.8 ps under the 60 ps port
+margin. ``scan_in``'s worst hold, ``scan_in[15]`` into ``dip_at[372]_reg``,
+was refused in the ECO (82.4 ps of setup from the port on its estimate) and
+stays at +8.6 ps. Whether the shift pays at the top is read on the top built
+on these views (runs/lisp_engine_seventh_views.rst).
