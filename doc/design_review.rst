@@ -369,6 +369,21 @@ the next routed top a third (runs/lisp_engine_fourth_views.rst).
        (``flow/top_floorplan.py``; Specification, "Pins and layers"); every
        one of them now lies at its partition pin's height.
      - The top's next build (runs/lisp_engine_seventh_views.rst).
+   * - T9
+     - The partition's input ports had 18 to 22 ps of hold at FF in the fifth
+       closure run against the 45 ps that the top's clock variation takes on
+       a port path, so the top paid the rest with delay cells at twice their
+       FF delay at SS, and on ``hdr_ready``, once its pin stood across from
+       the partition's (T8), the top's window closed: setup -3.1 ps at SS
+       and hold -21.7 ps at FF at global route.
+     - high
+     - The partition's ECO gives each input port 60 ps of hold at FF on every
+       branch that can spare the setup (``flow/eco_port_paths.tcl``;
+       Specification, "Partition budgets"). ``hdr_ready``'s hold is set by its
+       statistics registers, off its critical path.
+     - The partition's sixth closure run (runs/lisp_pipe_closure.rst, SIGNOFF
+       PASS; ``hdr_ready`` hold +57.9 ps for 3.0 ps of setup) and the top
+       built on its views (runs/lisp_engine_seventh_views.rst).
 
 Second review
 -------------

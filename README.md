@@ -15,12 +15,15 @@ polices, queues and arbitrates.
 The design is **not signed off**: the partition is, the top is not. The
 partition `lisp_pipe`, at the outline that RTL freeze derives
 (281.2 x 130 um), is routed, filled, streamed to GDS and has **SIGNOFF PASS**
-from a whole `signoff` run with drc in its fifth closure run (commit
-`7c10708`, an ECO on the third run's routed database that also gives the
-port paths the margin that the top's clock variation takes,
-runs/lisp_pipe_closure.rst, "Fifth run"; figures in runs/signoff.csv): setup
-+40.8 ps and hold +5.8 ps at the worst corners in both modes, and every SRAM
-input meets hold at FF with no hold buffer on its net. Its timing figures
+from a whole `signoff` run with drc in its sixth closure run (commit
+`3a3cb56`, recorded on `9276fd1`: the ECO on the third run's routed
+database that gives the port paths the setup margin that the top's clock
+variation takes and, new in this run, 60 ps of hold at FF on the input
+ports' branches that can spare it, review case T9; runs/lisp_pipe_closure.rst,
+"Sixth run"; figures in runs/signoff.csv): setup +35.7 ps and hold +4.1 ps
+at the worst corners in both modes. Its fifth closure run (commit `7c10708`,
+setup +40.8 ps, hold +5.8 ps) was rebuilt from an empty build folder and
+repeated its recorded figures exactly. Its timing figures
 rest on the kit's typical-only SRAM views and are estimates.
 
 The top has been rebuilt to the plan's revision (pass-through stages in
@@ -62,13 +65,21 @@ recorded figures), and the top, with its scan ports moved over their chains'
 ends (review case T7, commit `9e2e064`), reached global route with setup
 -17.7 ps and hold -41.9 ps on the estimate: every setup class but two is a
 top input port path behind hold buffers, hold misses on `pt_in` (512 bits,
-+147 ps of setup to spare), and one gcell is over capacity by one. Its
-detailed route was started; its ECO and sign-off have not run.
++147 ps of setup to spare), and one gcell is over capacity by one. With its
+west- and east-edge pins across from the partition pins they reach (review
+case T8; the handshake pins had stood 107 to 112 um away), it read setup
+-14.7 ps and hold -30.9 ps with no gcell over capacity, and `hdr_ready`'s
+window at the top was then the partition's (setup -3.1 ps, hold -21.7 ps at
+FF), which the partition's sixth closure run widens (T9). The top has not
+been routed on these fixes; its ECO and sign-off have not run.
 The RTL is frozen at commit `81c17a8`.
 
 ## Targets and results
 
-Figures come from commit `9e2e064` where a row names it (the top with
+Figures come from commit `3a3cb56` where a row names it (the partition's
+sixth closure run, recorded on `9276fd1`, runs/lisp_pipe_closure.rst), from
+commit `7643ff3` where a row names it (the top with review case T8 to global
+route, runs/lisp_engine_seventh_views.rst), from commit `9e2e064` where a row names it (the top with
 review case T7 to global route, runs/lisp_engine_seventh_views.rst), from
 commit `d7ee7a7` where a row names it (the top's route on
 the fifth closure run's views read before and after its ECO, and the top
@@ -105,8 +116,8 @@ so all timing figures below are estimates.
 |---|---|---|---|
 | lookups per cycle per pipe | at least 0.999 | 1.0000 at both levels | bench `+test=workload` |
 | descriptor to header latency | at most 29 cycles | 27 at both levels | bench `+test=workload` |
-| `lisp_pipe` setup, routed, 5% OCV | no violation | met at every corner in both modes on the fifth closure run (+40.8 ps at SS, an SRAM write-data path; port paths `scan_in` +90.4, `desc_ready` +130.0, `hdr_ready` +61.0 ps); +6.6 ps on the fourth | runs/lisp_pipe_closure.rst |
-| `lisp_pipe` hold, routed | no violation | met at every corner in both modes on the fifth closure run (+5.8 ps at FF), after 169 ECO hold buffers; +4.8 ps on the fourth | runs/lisp_pipe_closure.rst |
+| `lisp_pipe` setup, routed, 5% OCV | no violation | met at every corner in both modes on the sixth closure run (+35.7 ps at SS, `rst_n` into a statistics register; port paths `hdr_ready` +58.0, `desc_valid` +82.9, `desc_data` +50.2, `scan_in` +56.7 ps; `3a3cb56`); on the fifth closure run (+40.8 ps at SS, an SRAM write-data path; port paths `scan_in` +90.4, `desc_ready` +130.0, `hdr_ready` +61.0 ps); +6.6 ps on the fourth | runs/lisp_pipe_closure.rst |
+| `lisp_pipe` hold, routed | no violation | met at every corner in both modes on the sixth closure run (+4.1 ps at FF; input ports `hdr_ready` +57.9, `desc_valid` +68.2, `desc_data` +59.2, `scan_in` +8.6 ps, after 448 port hold buffers; `3a3cb56`); on the fifth closure run (+5.8 ps at FF), after 169 ECO hold buffers; +4.8 ps on the fourth | runs/lisp_pipe_closure.rst |
 | `lisp_pipe` clock-pin slew at TT | at most 60 ps | 44.3 ps on the fifth closure run; 47.5 ps on the fourth; 60.44 ps on 1 pin in the routed pass | runs/lisp_pipe_closure.rst |
 | `lisp_pipe` port-register skew | at most 45 ps | 34.4 ps at FF, 34.0 at TT, 32.4 at SS on the fifth closure run, 0 of 1,298 port registers over (67.0 ps on 2 in the third, 81.7 ps on 20 in the second) | runs/lisp_pipe_closure.rst |
 | `lisp_pipe` detailed route | no violation | none after the fifth closure run's ECO (17 iterations); none after the fourth; 3 markers and 1 short in the third | runs/lisp_pipe_closure.rst |
@@ -117,7 +128,7 @@ so all timing figures below are estimates.
 | `lisp_engine` setup at placement | about -45 ps | -296.8 ps on the placement estimate of the 1,167 um die (routed partition views); -230.3 ps on the 1,152 um die of the first pass; best -142.1 ps on the layer-aware global-route estimate (`81c17a8`): **open**, missed after three attempts (signoff/pending) | runs/lisp_engine_routed_views.rst, runs/lisp_engine_place_repair.rst |
 | `lisp_engine` clock tree | spine with a tap per channel | bands fed by a tree repeated at every band centre, channel 2 band late and channel 6 early, the spine under a spacing rule with its trunk 4 um from its branches: bands 1,091.8 to 1,115.3 ps, partition pins 708.2 to 728.1 ps at SS on placement parasitics; routed, the spine reads 29 ps faster than its estimate and the partition pins spread 49 ps (194 ps slower and 111 ps without the rule, third pass) (`7c10708`) | runs/lisp_engine_fourth_views.rst |
 | `lisp_engine` after the tree's repair | no violation | setup -266.5 ps with `scan_en` low (placement parasitics), hold -23.3 ps after 4,993 hold buffers on the fourth closure run's views, -25.5 ps after 4,971 on the fifth's (`7c10708`; second pass -137.4 ps and 11,592 buffers): **open** | runs/lisp_engine_fourth_views.rst |
-| `lisp_engine` at global route | no overflow, no violation | setup -17.7 ps (TNS -531.0 ps) and hold -41.9 ps on the estimate with the scan ports over their chains' ends (`9e2e064`; worst setup `hdr_ready` into partition pins, then `scan_in` and `desc_data` port paths behind hold buffers; hold `pt_in` at SS on 512 bits; one gcell over capacity by one); setup -13.6 ps and hold -37.4 ps on the estimate with review cases T4 to T6 fixed, fifth closure-run views (`d7ee7a7`; worst setup class `scan_in` into partition `scan_in` pins, worst hold `pt_in` at FF -18.7 ps on 496); -17.3 ps and -25.1 ps before those fixes, with no gcell over capacity (`7c10708`): **open** | runs/lisp_engine_seventh_views.rst, runs/lisp_engine_sixth_views.rst, runs/lisp_engine_fourth_views.rst |
+| `lisp_engine` at global route | no overflow, no violation | setup -14.7 ps (TNS -618.0 ps) and hold -30.9 ps with the edge pins across from the partition pins, no gcell over capacity (`7643ff3`, fifth closure-run views; worst setup image registers into a punt FIFO and the `scan_in` and `desc_data` port paths, hold `pt_in` at SS on 512 bits and `hdr_ready` at FF -21.7 ps); setup -17.7 ps (TNS -531.0 ps) and hold -41.9 ps on the estimate with the scan ports over their chains' ends (`9e2e064`; worst setup `hdr_ready` into partition pins, then `scan_in` and `desc_data` port paths behind hold buffers; hold `pt_in` at SS on 512 bits; one gcell over capacity by one); setup -13.6 ps and hold -37.4 ps on the estimate with review cases T4 to T6 fixed, fifth closure-run views (`d7ee7a7`; worst setup class `scan_in` into partition `scan_in` pins, worst hold `pt_in` at FF -18.7 ps on 496); -17.3 ps and -25.1 ps before those fixes, with no gcell over capacity (`7c10708`): **open** | runs/lisp_engine_seventh_views.rst, runs/lisp_engine_sixth_views.rst, runs/lisp_engine_fourth_views.rst |
 | SRAM input hold at FF without hold buffers | every input, no buffer on its net | all 2,398 inputs met with no hold buffer on their nets, worst 84.0 ps (RLOC SRAM `ce_in`), fifth closure run (84.3 ps in the fourth; 117 behind hold buffers in the second) | runs/lisp_pipe_closure.rst |
 | cells, partition | about 25,000 (estimate) | 18,036 standard cells at synthesis, 5,606 flops | signoff figures |
 | cells, top | about 18,000 (estimate) | 37,893 standard cells at synthesis on this machine's Yosys (38,520 before), review case R6 | flow/count_cells.py |
