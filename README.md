@@ -198,6 +198,13 @@ routed): repeaters of the pass-through's west-edge bits kept out of the side
 strips, the core reset's multiplexer homed whole with its synchroniser, and
 band offsets that carry the routed shift against the north region.
 
+Found and fixed in the flow in the rebuild (review cases T7 to T9, the top
+not yet routed on them): the top's scan ports over their chains' ends, its
+west- and east-edge pins across from the partition pins they reach, the
+partition's input ports with 60 ps of hold at FF where the setup allows
+(sixth closure run, SIGNOFF PASS), and the top's ECO taking surplus hold
+buffers off its input ports' chains.
+
 Open, each with its figure in `signoff/pending`: at the top, setup (-53.2 ps
 at SS on the pass-through's input leg, `scan_in` and `hdr_ready` into
 partition pins, the core reset to a channel register, a crossing's held
