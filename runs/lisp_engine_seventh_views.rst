@@ -287,3 +287,66 @@ partition's, whose hold at FF (+18.0 ps, on the statistics registers) is
 short of the 45 ps that the top's variation takes. The other port classes
 read the same way: their hold buffers at the top are what the partition's
 18 to 22 ps of input hold leaves the top to pay, at twice the price at SS.
+
+The top on the sixth closure run's views
+----------------------------------------
+
+Commit ``3a3cb56`` (T7, T8, the ECO's hold trim) on the partition's sixth
+closure-run views (T9), in a checkout of its own, seven threads, from the
+floorplan to the global route in about 40 minutes beside the partition's
+sign-off runs. Placement: 7,302 repeaters moved off the partitions, 507 to a
+channel. Tree: bands and partition pins within 0.2 ps of the run above. The
+partitions' scan inputs took 287 delay cells (480 on the fifth run's views)
+and the repair 1,808 hold buffers (4,467): setup -2.0 ps, hold -22.6 ps.
+Global route: no gcell over capacity, setup -13.9 ps (TNS -375.0 ps, against
+-618.0 ps), hold -31.0 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - setup at SS
+     - hold at SS
+     - hold at FF
+   * - ``scan_in`` to a top chain's head (statistics counters)
+     - -13.9 ps, 4
+     -
+     -
+   * - image registers to a punt FIFO
+     - -13.6 ps, 2
+     -
+     -
+   * - ``scan_in`` to a partition's ``scan_in``
+     - -11.1 ps, 33
+     -
+     - -12.0 ps, 12
+   * - ``desc_data`` to the partition pins
+     - -6.7 ps, 60
+     -
+     -
+   * - ``hdr_ready`` to the partition pin
+     - -5.9 ps, 2
+     -
+     -
+   * - ``scan_in`` to a punt FIFO's chain head
+     - -5.4 ps, 3
+     -
+     -
+   * - ``punt_ready`` to the punt path
+     - -0.1 ps, 1
+     -
+     -
+   * - ``pt_in`` to the first pass-through stage
+     -
+     - -31.0 ps, 512
+     - -16.8 ps, 504
+
+``hdr_ready`` now meets hold at FF at the top (-21.7 ps on the fifth run's
+views), with 5.9 ps of setup short on two pipes; ``desc_data`` fell from
+-12.1 ps on 97 endpoints to -6.7 ps on 60. The scan inputs into partitions
+still miss hold at FF where the partition's ``scan_in[15]`` kept its +8.6 ps
+(refused in its ECO). The top's own chain heads behind hold buffers, the
+image registers into the punt FIFOs and ``pt_in``'s hold are the top's to
+fix: the ECO's hold trim and hold repair on the routed database. The top has
+not been routed on these views; the rule for starting a detailed route
+(setup within about 20 ps, no overflow) holds on this database.

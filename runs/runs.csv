@@ -93,3 +93,4 @@ lisp_engine_t4_grt,lisp_engine,global_route,-13.6,-602.9,-37.4,0,,339830.4,"comm
 lisp_pipe_rebuild,lisp_pipe,eco,40.8,0,5.8,0,0,36556,"commit 04cff7b (the partition's flow as at 7c10708), rebuilt from an empty build folder at eight threads in 2 h 8 min; whole sign-off with drc: SIGNOFF PASS, recorded again on c223e46 with the same 17 figures"
 lisp_engine_t7_grt,lisp_engine,global_route,-17.7,-531.0,-41.9,1,,339830.4,"commit 9e2e064; rebuilt partition views, scan ports over their chains' ends (T7); worst setup hdr_ready into partition pins, then scan_in and desc_data port paths behind hold buffers; hold pt_in at SS -41.9 ps on 512; one gcell over by one (net12898 over partition 0)"
 lisp_pipe_closure_6,lisp_pipe,eco,35.7,0,4.1,0,0,36556,"commit 3a3cb56; fifth run's ECO with 60 ps of hold at FF on the input ports' branches that spare the setup (448 buffers); SIGNOFF PASS, recorded on 9276fd1; hdr_ready hold +57.9 ps (+23.3), desc_data setup +50.2 ps (+114.9)"
+lisp_engine_t9_grt,lisp_engine,global_route,-13.9,-375.0,-31.0,0,,339830.4,"commit 3a3cb56; sixth closure-run views (input port hold, T9), edge pins at the partition pins (T8), scan ports over their chains (T7); 1,808 hold buffers after the tree (4,467 on the fifth run's views); worst scan_in to a top chain head; hold pt_in at SS on 512"

@@ -70,8 +70,10 @@ west- and east-edge pins across from the partition pins they reach (review
 case T8; the handshake pins had stood 107 to 112 um away), it read setup
 -14.7 ps and hold -30.9 ps with no gcell over capacity, and `hdr_ready`'s
 window at the top was then the partition's (setup -3.1 ps, hold -21.7 ps at
-FF), which the partition's sixth closure run widens (T9). The top has not
-been routed on these fixes; its ECO and sign-off have not run.
+FF), which the partition's sixth closure run widens (T9): on its views the
+top reads setup -13.9 ps and hold -31.0 ps at global route, with
+`hdr_ready` meeting hold. The top has not been routed on these fixes; its
+ECO and sign-off have not run.
 The RTL is frozen at commit `81c17a8`.
 
 ## Targets and results
@@ -128,7 +130,7 @@ so all timing figures below are estimates.
 | `lisp_engine` setup at placement | about -45 ps | -296.8 ps on the placement estimate of the 1,167 um die (routed partition views); -230.3 ps on the 1,152 um die of the first pass; best -142.1 ps on the layer-aware global-route estimate (`81c17a8`): **open**, missed after three attempts (signoff/pending) | runs/lisp_engine_routed_views.rst, runs/lisp_engine_place_repair.rst |
 | `lisp_engine` clock tree | spine with a tap per channel | bands fed by a tree repeated at every band centre, channel 2 band late and channel 6 early, the spine under a spacing rule with its trunk 4 um from its branches: bands 1,091.8 to 1,115.3 ps, partition pins 708.2 to 728.1 ps at SS on placement parasitics; routed, the spine reads 29 ps faster than its estimate and the partition pins spread 49 ps (194 ps slower and 111 ps without the rule, third pass) (`7c10708`) | runs/lisp_engine_fourth_views.rst |
 | `lisp_engine` after the tree's repair | no violation | setup -266.5 ps with `scan_en` low (placement parasitics), hold -23.3 ps after 4,993 hold buffers on the fourth closure run's views, -25.5 ps after 4,971 on the fifth's (`7c10708`; second pass -137.4 ps and 11,592 buffers): **open** | runs/lisp_engine_fourth_views.rst |
-| `lisp_engine` at global route | no overflow, no violation | setup -14.7 ps (TNS -618.0 ps) and hold -30.9 ps with the edge pins across from the partition pins, no gcell over capacity (`7643ff3`, fifth closure-run views; worst setup image registers into a punt FIFO and the `scan_in` and `desc_data` port paths, hold `pt_in` at SS on 512 bits and `hdr_ready` at FF -21.7 ps); setup -17.7 ps (TNS -531.0 ps) and hold -41.9 ps on the estimate with the scan ports over their chains' ends (`9e2e064`; worst setup `hdr_ready` into partition pins, then `scan_in` and `desc_data` port paths behind hold buffers; hold `pt_in` at SS on 512 bits; one gcell over capacity by one); setup -13.6 ps and hold -37.4 ps on the estimate with review cases T4 to T6 fixed, fifth closure-run views (`d7ee7a7`; worst setup class `scan_in` into partition `scan_in` pins, worst hold `pt_in` at FF -18.7 ps on 496); -17.3 ps and -25.1 ps before those fixes, with no gcell over capacity (`7c10708`): **open** | runs/lisp_engine_seventh_views.rst, runs/lisp_engine_sixth_views.rst, runs/lisp_engine_fourth_views.rst |
+| `lisp_engine` at global route | no overflow, no violation | setup -13.9 ps (TNS -375.0 ps) and hold -31.0 ps on the partition's sixth closure-run views with review cases T7 to T9, no gcell over capacity (`3a3cb56`; worst setup `scan_in` into top chain heads and partition pins, `desc_data` -6.7 ps, `hdr_ready` -5.9 ps on 2; hold `pt_in` at SS on 512 bits, partition `scan_in` at FF -12.0 ps); setup -14.7 ps (TNS -618.0 ps) and hold -30.9 ps with the edge pins across from the partition pins, no gcell over capacity (`7643ff3`, fifth closure-run views; worst setup image registers into a punt FIFO and the `scan_in` and `desc_data` port paths, hold `pt_in` at SS on 512 bits and `hdr_ready` at FF -21.7 ps); setup -17.7 ps (TNS -531.0 ps) and hold -41.9 ps on the estimate with the scan ports over their chains' ends (`9e2e064`; worst setup `hdr_ready` into partition pins, then `scan_in` and `desc_data` port paths behind hold buffers; hold `pt_in` at SS on 512 bits; one gcell over capacity by one); setup -13.6 ps and hold -37.4 ps on the estimate with review cases T4 to T6 fixed, fifth closure-run views (`d7ee7a7`; worst setup class `scan_in` into partition `scan_in` pins, worst hold `pt_in` at FF -18.7 ps on 496); -17.3 ps and -25.1 ps before those fixes, with no gcell over capacity (`7c10708`): **open** | runs/lisp_engine_seventh_views.rst, runs/lisp_engine_sixth_views.rst, runs/lisp_engine_fourth_views.rst |
 | SRAM input hold at FF without hold buffers | every input, no buffer on its net | all 2,398 inputs met with no hold buffer on their nets, worst 84.0 ps (RLOC SRAM `ce_in`), fifth closure run (84.3 ps in the fourth; 117 behind hold buffers in the second) | runs/lisp_pipe_closure.rst |
 | cells, partition | about 25,000 (estimate) | 18,036 standard cells at synthesis, 5,606 flops | signoff figures |
 | cells, top | about 18,000 (estimate) | 37,893 standard cells at synthesis on this machine's Yosys (38,520 before), review case R6 | flow/count_cells.py |
