@@ -389,8 +389,9 @@ Update words
      - half 0: slots 0 to 7 in bits 127:0; half 1: slots 8 to 15
 
 A trie row is written by two words. A half-0 word loads a staging register and
-records its level and row, and sets the staging valid bit; a later half-0 word
-replaces it. A half-1 word whose level and row equal the staged ones writes the
+records its level and row bits 5:0, and sets the staging valid bit; a later
+half-0 word replaces it. A half-1 word whose level and row bits 5:0 equal the
+staged ones writes the
 whole row and clears the valid bit. A half-1 word that finds the valid bit clear
 or a different level or row is dropped and counted, and the staging register
 is left as it was. A core reset clears the valid bit. A word with a reserved
@@ -398,7 +399,8 @@ table code is dropped and counted.
 
 Each pipe holds arriving words in a four-entry FIFO and performs them in order.
 A word that writes a table takes one lookup slot: in that cycle the pipe
-accepts no descriptor and a write marker enters the lookup pipeline. Lookups
+accepts no descriptor and a write marker enters the lookup pipeline. Other
+words take no slot. Lookups
 accepted before the marker see the old contents of every table, and lookups
 accepted after it see the new. A row written by one word is therefore never
 seen half old and half new.
@@ -419,7 +421,8 @@ Punt path
 
 Punt records of pipe k enter an eight-entry FIFO through the pipe's policer.
 A record is dropped and counted in the pipe's PUNT_DROPS counter when the
-policer has no token or the FIFO is full. A round-robin arbiter moves heads of
+policer has no token or the FIFO is full at the start of the cycle, even if the
+arbiter takes its head in that cycle. A round-robin arbiter moves heads of
 the FIFOs to the CPU port, one record a cycle at most. It keeps a pointer, zero
 after a core reset, and serves the first non-empty FIFO at or after the pointer
 in cyclic order, then moves the pointer past the FIFO that it served. A grant
@@ -434,7 +437,8 @@ register, a token count ``T`` and a cycle count ``C``, both zero after a core
 reset. With ``I`` = 0 the bucket is off, never limits, and holds ``T`` and
 ``C`` at zero. Otherwise ``C`` counts ``clk`` cycles and, in the cycle in which
 ``C >= I - 1``, returns to zero and makes ``refill`` = 1. A record takes a token
-only if ``T >= 1`` at the start of the cycle. Then
+whenever ``T >= 1`` at the start of the cycle, also when the full FIFO then
+drops it. Then
 ``T' = min(T - take + refill, B)``. So a bucket turned on from zero admits
 records at one per ``I`` cycles on average, with bursts of at most ``B``.
 
@@ -536,9 +540,12 @@ a copy of all of them, the image. A write updates the register and sends the
 whole image to the core; the access completes only when the core has taken it,
 so a completed write is in use. Records whose lookups are in flight when the
 image changes may carry the old or the new values, but each record is built
-from one image, so its IPv4 checksum always matches its TTL. Status registers
+from one image, and never from an older image than the record before it on the
+same pipe, so its IPv4 checksum always matches its TTL. Status registers
 (RO, core) live in the core domain; a read fetches the value from there. Both take a few ``apb_clk`` wait
-states. ID and configuration reads are answered from the APB domain at once.
+states. ID and configuration reads take one wait state. After a reset of either
+domain, while the core is out of reset and the image is still pending, every
+access waits until the core has taken the image.
 
 Reset behaviour
 ---------------
@@ -547,10 +554,14 @@ No port accepts a transfer while the logic behind it is in reset.
 
 Core reset alone. Pipes, update path, punt path, buckets and counters return
 to their reset state and all traffic in flight is lost. Pending trie staging
-is cleared. Table contents are kept but should be rewritten. ``desc_ready``,
-``upd_ready`` and ``punt_valid`` are low from the reset's start. When it ends
-the core first receives the image from the APB registers, then raises
-``desc_ready`` for the enabled pipes and ``upd_ready``. The nonce generators
+is cleared. Table contents, including the instance table's valid bits, are
+kept. A word accepted before the reset may or may not have been performed in
+each pipe, so it must be sent again. ``desc_ready``, ``upd_ready``,
+``punt_valid`` and ``hdr_valid`` are low from the time the reset takes effect.
+When it ends the core first receives the image from the APB registers, then
+raises ``desc_ready`` for the enabled pipes and ``upd_ready``: ``upd_ready``
+rises first, and ``desc_ready`` of enabled pipe k rises floor(k/2) + 1 cycles
+after it. The nonce generators
 restart from their seeds. APB registers are not changed.
 
 APB reset alone. The APB registers return to their reset values and ``apb_ready``

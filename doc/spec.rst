@@ -102,7 +102,7 @@ reset stages of channels 2, 4 and 6 and the north region in one cycle: from
 the north region it was 880 µm from channel 6, and with the multiplexer's first
 gate left north its output ran up and back before going south (design review
 case T5). ASAP7 scan flops have no asynchronous clear, so
-every flop is reset synchronously. Only control state is reset (valid bits, pointers, counters, state
+every flop is reset synchronously. Only control state is reset (pipeline valid bits, pointers, counters, state
 machines, the trie staging valid bit). Datapath registers, the held-data
 registers of both crossings and the pass-through flops have no reset.
 

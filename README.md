@@ -74,7 +74,6 @@ FF), which the partition's sixth closure run widens (T9): on its views the
 top reads setup -13.9 ps and hold -31.0 ps at global route, with
 `hdr_ready` meeting hold. The top has not been routed on these fixes; its
 ECO and sign-off have not run.
-The RTL is frozen at commit `81c17a8`.
 
 ## Targets and results
 
@@ -231,8 +230,9 @@ timing judges the top's port paths. The `scan_in` ports are timed in the main mo
 the core period, since the kit's scan flop times `SI` without a condition on
 `SE`, and the top's delay cells for their hold at FF take setup at SS.
 
-RTL freeze: the RTL is frozen at commit `81c17a8`, the last commit that
-changed `rtl/`. The routed partition after its ECO holds 3,889.0 um2 of
+RTL freeze: the RTL is frozen at commit `81c17a8`. One later commit,
+`808e38c`, changed `rtl/pipe/upd_ctrl.sv`: an assertion under
+`ifndef SYNTHESIS`, so the netlists are unchanged. The routed partition after its ECO holds 3,889.0 um2 of
 standard cells, 166.7 um2 of taps and 15,257.8 um2 of SRAMs, so 54%
 utilization gives a partition of 281.2 x 130 um (core 280.12 x 127.71 um) and
 a top die of 291.2 x 1,167 um with its 45 um north region (doc/spec.rst,
