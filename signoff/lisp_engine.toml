@@ -68,7 +68,7 @@ reason = "held data of the two handshakes, captured only under the synchronised 
 [[allow]]
 what = "constant_output"
 names = ["punt_data[56]", "punt_data[57]", "punt_data[58]"]
-reason = "the zero field 58:56 of the punt record (Interface, Punt record), driven by a tie cell in the partition"
+reason = "the zero field 58:56 of the punt record (Interface, Punt record), a constant of the top: it drops bits 58:56 of each partition's record and the punt path drives 3'b000 in their place"
 
 [[allow]]
 what = "unread_input"
@@ -77,6 +77,6 @@ reason = "APB addresses are byte addresses of 32-bit registers, so bits 1:0 are 
 
 [[crossing]]
 scheme = "static"
-from = ["g_pipe[*].u_pipe.hdr_data"]
+from = ["g_pipe[*].u_pipe.hdr_data[56]", "g_pipe[*].u_pipe.hdr_data[57]", "g_pipe[*].u_pipe.hdr_data[58]", "g_pipe[*].u_pipe.hdr_data[60]", "g_pipe[*].u_pipe.hdr_data[61]", "g_pipe[*].u_pipe.hdr_data[64]", "g_pipe[*].u_pipe.hdr_data[65]", "g_pipe[*].u_pipe.hdr_data[66]", "g_pipe[*].u_pipe.hdr_data[67]", "g_pipe[*].u_pipe.hdr_data[68]", "g_pipe[*].u_pipe.hdr_data[69]", "g_pipe[*].u_pipe.hdr_data[70]", "g_pipe[*].u_pipe.hdr_data[71]", "g_pipe[*].u_pipe.hdr_data[72]", "g_pipe[*].u_pipe.hdr_data[73]", "g_pipe[*].u_pipe.hdr_data[74]", "g_pipe[*].u_pipe.hdr_data[75]", "g_pipe[*].u_pipe.hdr_data[76]", "g_pipe[*].u_pipe.hdr_data[77]", "g_pipe[*].u_pipe.hdr_data[78]", "g_pipe[*].u_pipe.hdr_data[79]", "g_pipe[*].u_pipe.hdr_data[209]", "g_pipe[*].u_pipe.hdr_data[210]", "g_pipe[*].u_pipe.hdr_data[211]", "g_pipe[*].u_pipe.hdr_data[213]", "g_pipe[*].u_pipe.hdr_data[214]", "g_pipe[*].u_pipe.hdr_data[215]", "g_pipe[*].u_pipe.hdr_data[224]", "g_pipe[*].u_pipe.hdr_data[225]", "g_pipe[*].u_pipe.hdr_data[226]", "g_pipe[*].u_pipe.hdr_data[227]", "g_pipe[*].u_pipe.hdr_data[228]", "g_pipe[*].u_pipe.hdr_data[229]", "g_pipe[*].u_pipe.hdr_data[230]", "g_pipe[*].u_pipe.hdr_data[231]", "g_pipe[*].u_pipe.hdr_data[232]", "g_pipe[*].u_pipe.hdr_data[233]", "g_pipe[*].u_pipe.hdr_data[234]", "g_pipe[*].u_pipe.hdr_data[235]", "g_pipe[*].u_pipe.hdr_data[236]", "g_pipe[*].u_pipe.hdr_data[237]", "g_pipe[*].u_pipe.hdr_data[239]", "g_pipe[*].u_pipe.hdr_data[240]", "g_pipe[*].u_pipe.hdr_data[241]", "g_pipe[*].u_pipe.hdr_data[242]", "g_pipe[*].u_pipe.hdr_data[243]", "g_pipe[*].u_pipe.hdr_data[244]", "g_pipe[*].u_pipe.hdr_data[245]", "g_pipe[*].u_pipe.hdr_data[246]", "g_pipe[*].u_pipe.hdr_data[247]", "g_pipe[*].u_pipe.hdr_data[248]", "g_pipe[*].u_pipe.hdr_data[249]", "g_pipe[*].u_pipe.hdr_data[250]", "g_pipe[*].u_pipe.hdr_data[251]", "g_pipe[*].u_pipe.hdr_data[252]", "g_pipe[*].u_pipe.hdr_data[253]", "g_pipe[*].u_pipe.hdr_data[254]", "g_pipe[*].u_pipe.hdr_data[255]", "g_pipe[*].u_pipe.hdr_data[272]", "g_pipe[*].u_pipe.hdr_data[273]", "g_pipe[*].u_pipe.hdr_data[274]", "g_pipe[*].u_pipe.hdr_data[275]", "g_pipe[*].u_pipe.hdr_data[276]", "g_pipe[*].u_pipe.hdr_data[277]", "g_pipe[*].u_pipe.hdr_data[278]", "g_pipe[*].u_pipe.hdr_data[279]", "g_pipe[*].u_pipe.hdr_data[281]", "g_pipe[*].u_pipe.hdr_data[283]", "g_pipe[*].u_pipe.hdr_data[284]", "g_pipe[*].u_pipe.hdr_data[285]", "g_pipe[*].u_pipe.hdr_data[287]", "g_pipe[*].u_pipe.hdr_data[290]", "g_pipe[*].u_pipe.hdr_data[291]", "g_pipe[*].u_pipe.hdr_data[292]", "g_pipe[*].u_pipe.hdr_data[293]", "g_pipe[*].u_pipe.hdr_data[294]", "g_pipe[*].u_pipe.hdr_data[295]", "g_pipe[*].u_pipe.hdr_data[296]", "g_pipe[*].u_pipe.hdr_data[297]", "g_pipe[*].u_pipe.hdr_data[298]", "g_pipe[*].u_pipe.hdr_data[299]", "g_pipe[*].u_pipe.hdr_data[300]", "g_pipe[*].u_pipe.hdr_data[301]"]
 to = ["hdr_data"]
-reason = "header record bits that a tie cell drives inside the partition (its [[allow]] constant outputs), constant for every action; the partition's views give them a constant function and no arc"
+reason = "the 83 header record bits of each partition that a tie cell drives inside it, the [[allow]] constant outputs of signoff/lisp_pipe.toml (Interface, Header record): zero for every action, so the partition's views give them a constant function and no arc"
