@@ -166,6 +166,12 @@ flush at both levels, flat timing of the whole die, and the project's own
 checks for the pass-through, the SLVT share, withdrawn cells, the floorplan
 and the four-state reset simulation on the final netlists.
 
+The top's crossing check, with its static entry for the partitions' header
+records naming only the 83 tied bits of each partition, passes with no
+crossing unlisted (1,033 crossings, 664 of them under that entry) on the
+global-route database of commit `05588c3`; that build has no routed top, so
+the check has not yet run on a final database (runs/lisp_engine_crossings.rst).
+
 Also closed in this pass: named reset runs at both levels (each reset alone
 and with accesses in the first cycle after it ends), a cycle model of the
 port stall timing checked at every edge, coverage in CI, the hand-off target
